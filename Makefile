@@ -41,8 +41,9 @@ $(eval $(call content_stamp,6_global_place,flow/global_place.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,7_scan_chains,flow/scan_chains.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,8_resize,flow/resize.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,9_detail_place,flow/detail_place.tcl $(STAGE_DEPS)))
-$(eval $(call content_stamp,10_cts,flow/cts.tcl flow/panel_skew.tcl constraints/func.sdc $(STAGE_DEPS)))
-$(eval $(call content_stamp,11_route,flow/route.tcl $(STAGE_DEPS)))
+$(eval $(call content_stamp,10_cts,flow/cts.tcl flow/clock_tools.tcl flow/panel_skew.tcl constraints/func.sdc $(STAGE_DEPS)))
+$(eval $(call content_stamp,11_route,flow/route.tcl flow/route_tools.tcl flow/clock_tools.tcl flow/panel_skew.tcl constraints/func.sdc $(STAGE_DEPS)))
+$(eval $(call content_stamp,11_post_route,flow/post_route.tcl flow/extract.tcl flow/route_tools.tcl flow/clock_tools.tcl flow/panel_skew.tcl constraints/func.sdc $(STAGE_DEPS)))
 $(eval $(call content_stamp,12_gds,flow/gds.py))
 $(eval $(call content_stamp,placed,flow/report_timing.tcl constraints/func.sdc constraints/shift.sdc $(STAGE_DEPS)))
 $(eval $(call content_stamp,check_floorplan,flow/check_floorplan.tcl))
@@ -54,7 +55,7 @@ FORCE:
 # Flow stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth scan floorplan macros grid place chains resize detail cts route gds image placed check-floorplan flow-ci clean-flow
+.PHONY: synth scan floorplan macros grid place chains resize detail cts route post-route gds image placed check-floorplan flow-ci clean-flow
 
 synth:     $(FLOW_DIR)/1_synth.v
 scan:      $(FLOW_DIR)/2_scan.odb
@@ -66,7 +67,8 @@ chains:    $(FLOW_DIR)/7_scan_chains.odb
 resize:    $(FLOW_DIR)/8_resize.odb
 detail:    $(FLOW_DIR)/9_detail_place.odb
 cts:       $(FLOW_DIR)/10_cts.odb
-route:     $(FLOW_DIR)/final.odb
+route:     $(FLOW_DIR)/11_route.odb
+post-route: $(FLOW_DIR)/final.odb
 gds:       $(FLOW_DIR)/final.gds
 image:     $(FLOW_DIR)/final.png
 
@@ -103,11 +105,15 @@ $(FLOW_DIR)/10_cts.odb: $(STAMP_DIR)/10_cts.sum $(FLOW_DIR)/9_detail_place.odb
 	$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/logs/10_cts.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/10_cts.log; exit 1)
 	@grep "^cts: \(slow\|fast\)" $(FLOW_DIR)/logs/10_cts.log
 
-# The route stage writes the stage database, final.odb, its DEF and an
-# extracted SPEF of the flow's own.
-$(FLOW_DIR)/final.odb: $(STAMP_DIR)/11_route.sum $(FLOW_DIR)/10_cts.odb
+$(FLOW_DIR)/11_route.odb: $(STAMP_DIR)/11_route.sum $(FLOW_DIR)/10_cts.odb
 	$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/logs/11_route.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/11_route.log; exit 1)
 	@grep "^11_route: " $(FLOW_DIR)/logs/11_route.log
+
+# The post-route stage writes final.odb, its DEF and an extracted SPEF of
+# the flow's own.
+$(FLOW_DIR)/final.odb: $(STAMP_DIR)/11_post_route.sum $(FLOW_DIR)/11_route.odb
+	$(OPENROAD) flow/post_route.tcl > $(FLOW_DIR)/logs/11_post_route.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/11_post_route.log; exit 1)
+	@grep "^11_post_route: " $(FLOW_DIR)/logs/11_post_route.log
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
 

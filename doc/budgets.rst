@@ -219,8 +219,10 @@ the ratio of the gate's own delays (0.136 ns slow, 0.059 ns fast, keys
 ``skew_nominal.forward_max.gate``), so it gives about 0.13 ns at the fast
 corner where 0.246 ns would centre the window. The remaining 0.12 ns leaves
 the fast corner toward the lag side, as entered in the table of section 4.2.
-The skew group is balanced with the gate's target offset by this amount, and
-the 150 ps is the spread about these targets.
+The skew group is balanced to its latest register, and the forwarding path
+is then delayed until the project's skew script finds the pnl_clk edge
+midway between the earliest and the latest data change at the slow corner.
+The 150 ps is the spread of the registers about their latest arrival.
 
 The panel shares are given in the following table. The forwarding gate must
 drive its pad through the same ``sg13g2_buf_8`` as the registers, at the same

@@ -597,6 +597,10 @@ window band. The pixel tree roots at the north centre, beside the pix_clk and
 pnl_clk pads. The 51 panel output registers and the pnl_clk forwarding gate
 form one skew group of at most 150 ps at the slow corner, and the forwarding
 path is offset toward the rising-data arrival as the panel budget sheet
-derives (rift-tcon pad interface budgets, section 4). The line-above SRAM clocks
+derives (rift-tcon pad interface budgets, section 4). The group is left out
+of the pixel tree's balancing, so that no shared delay stands between the
+branch points and the registers. It is balanced with delay cells of its own
+on global routes, and the forwarding path is centred in the data window
+there and once more on the extracted routes. The line-above SRAM clocks
 arrive at least 0.3 ns early to widen their read path. Every register bank
 with a common enable of eight or more flops is clocked through ``clk_gate``.

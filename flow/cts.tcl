@@ -9,31 +9,10 @@ set_estimate_layers
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 estimate_parasitics -placement
 
-set block   [ord::get_db_block]
-set dbu     [$block getDbUnitsPerMicron]
+source $::env(FLOW_SRC)/clock_tools.tcl
+
 set reports $flow_dir/reports
 set clocks  {core_clk hl_clk pix_clk rr_clk}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc master_of {inst} {
-    return [[$inst getMaster] getName]
-}
-
-proc location_of {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-    }
-    return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
-}
 
 # ----------------------------------------------------------------------------
 # Pad drivers
@@ -43,11 +22,6 @@ proc location_of {iterm} {
 # output pad that a register or the forwarding gate drives directly gets the
 # same driver beside it, so that the pad sees a sharp input slew and the
 # forwarding pad matches the data pads.
-set clock_pad  [$block findInst u_pad_pnl_clk.u_cell]
-set clock_gate [[driver_of [[$clock_pad findITerm c2p] getNet]] getInst]
-if {![string match sg13g2_slgcp* [master_of $clock_gate]]} {
-    error "cts: the pnl_clk pad is driven by [master_of $clock_gate], not by the forwarding gate"
-}
 foreach pad [$block getInsts] {
     if {[master_of $pad] ne "sg13g2_IOPadOut16mA"} continue
     set net    [[$pad findITerm c2p] getNet]
@@ -99,6 +73,97 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock net repair
+# ----------------------------------------------------------------------------
+
+# The tree's upper levels drive up to 16 sinks, past the kit's fanout of 8.
+# Such a driver gets a twin on the same input, which takes the half of the
+# sinks furthest along x, so that no stage is added.
+set twins 0
+set pending [lsearch -all -inline -exact -index 1 \
+    [lmap net [$block getNets] {list $net [$net getSigType]}] CLOCK]
+while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    set net [lindex $entry 0]
+    set driver {}
+    set loads  {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads [list [lindex [location_of $iterm] 0] $iterm]
+        }
+    }
+    if {$driver eq {} || [llength $loads] <= 8} continue
+    set source [$driver getInst]
+    if {![string match sg13g2_buf_* [master_of $source]]} {
+        error "cts: clock net [$net getName] has [llength $loads] sinks on [master_of $source]"
+    }
+    set twin [odb::dbInst_create $block [$source getMaster] [$source getName]_twin_$twins]
+    [$twin findITerm A] connect [[$source findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin_$twins]
+    $twin_net setSigType CLOCK
+    [$twin findITerm X] connect $twin_net
+    set sorted [lsort -real -index 0 $loads]
+    foreach entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    $twin setLocation {*}[$source getLocation]
+    $twin setPlacementStatus PLACED
+    puts "cts: [$source getName] drove [llength $loads] sinks, [$twin getName] takes half"
+    incr twins
+    lappend pending [list $net CLOCK] [list $twin_net CLOCK]
+}
+estimate_parasitics -placement
+
+# The small trees (rr_clk, the register bank gate) leave leaf buffers that
+# drive registers up to 500 um away, past the clock-pin slew limit. Register
+# and clock gate clock pins over 150 um from their driver get a buffer at
+# the centre of each cluster of them within 120 um.
+set far_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    lassign [location_of $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        if {![string match {sg13g2_s[dl][fg]*} [master_of [$iterm getInst]]]} continue
+        lassign [location_of $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 150} {
+            lappend far [list $x $y [pin_name $iterm]]
+        }
+    }
+    while {[llength $far]} {
+        lassign [lindex $far 0] seed_x seed_y
+        set cluster {}
+        set rest {}
+        foreach sink $far {
+            lassign $sink x y
+            if {abs($x - $seed_x) <= 120 && abs($y - $seed_y) <= 120} {
+                lappend cluster $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        set far $rest
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 0}]] / [llength $cluster]}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / [llength $cluster]}]
+        insert_buffer -net [$net getName] -load_pins [lmap sink $cluster {lindex $sink 2}] \
+            -buffer_cell sg13g2_buf_8 -location [list $centre_x $centre_y] \
+            -buffer_name clock_far_$far_count -net_name clock_far_net_$far_count
+        [[find_iterm [lindex $cluster 0 2]] getNet] setSigType CLOCK
+        incr far_count
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $twins clock drivers twinned, $far_count buffers for far sinks"
+
+# ----------------------------------------------------------------------------
 # Balancing
 # ----------------------------------------------------------------------------
 
@@ -109,27 +174,6 @@ estimate_parasitics -placement
 # registers, a leaf buffer with ungated registers, or one SRAM clock pin.
 # Timing here is functional: test_mode at 0.
 set_case_analysis 0 [get_ports test_mode]
-
-proc arrival {pin edge} {
-    set value [get_property [get_pins $pin] arrival_max_$edge]
-    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
-        error "cts: no clock arrival at $pin"
-    }
-    return $value
-}
-
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc find_iterm {name} {
-    set slash [string last / $name]
-    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        error "cts: no instance for $name"
-    }
-    return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-}
 
 # Entry pin of the group that a register clock pin belongs to: the CLK pin
 # of the first clock gate above it, else the input of its leaf buffer where
@@ -193,61 +237,27 @@ proc clock_groups {clock} {
     return $groups
 }
 
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [arrival $pin rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
-# A chain of delay cells ahead of one pin. A chain of delay cells ends in
-# an sg13g2_buf_4 that restores the clock slew; short amounts take buffers
-# alone. The delays are the cells' own at the slow corner and a light load,
-# taken a little short, and later passes add buffers for what is left.
-set delay_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.34 sg13g2_dlygate4sd1_1 0.26}
-set buffer_delay 0.14
-set slew_delay   0.15
-set balance_count 0
-
-proc delay_chain {amount} {
-    global delay_cells buffer_delay slew_delay
-    set chain {}
-    set left $amount
-    if {$left >= [lindex $delay_cells end] + $slew_delay} {
-        set left [expr {$left - $slew_delay}]
-        foreach {cell delay} $delay_cells {
-            while {$left >= $delay} {
-                lappend chain $cell
-                set left [expr {$left - $delay}]
+# The panel registers are balanced on their own. A group that holds some of
+# them leaves its other sinks to be delayed one by one.
+proc without_panel {groups} {
+    global panel_clock_pins
+    set result [dict create]
+    dict for {entry sinks} $groups {
+        set kept {}
+        foreach pin $sinks {
+            if {![dict exists $panel_clock_pins $pin]} {
+                lappend kept $pin
             }
         }
+        if {[llength $kept] == [llength $sinks]} {
+            dict set result $entry $sinks
+            continue
+        }
+        foreach pin $kept {
+            dict set result $pin [list $pin]
+        }
     }
-    while {$left >= 0.9 * $buffer_delay} {
-        lappend chain sg13g2_buf_2
-        set left [expr {$left - $buffer_delay}]
-    }
-    if {[llength $chain] && [string match sg13g2_dly* [lindex $chain end]]} {
-        lappend chain sg13g2_buf_4
-    }
-    return $chain
-}
-
-proc delay_pin {pin amount} {
-    global balance_count
-    set location [location_of [find_iterm $pin]]
-    set chain [delay_chain $amount]
-    # the last cell inserted stands next to the pin
-    foreach cell [lreverse $chain] {
-        set net [[find_iterm $pin] getNet]
-        insert_buffer -net [$net getName] -load_pins [list $pin] -buffer_cell $cell \
-            -location $location -buffer_name clock_delay_$balance_count \
-            -net_name clock_delay_net_$balance_count
-        set inserted [[driver_of [[find_iterm $pin] getNet]] getInst]
-        set pin [pin_name [$inserted findITerm A]]
-        incr balance_count
-    }
-    return [llength $chain]
+    return $result
 }
 
 # Early offsets against the clock's target, in ns. The line-above SRAMs are
@@ -269,10 +279,9 @@ dict set early [pin_name [group_entry [$credit_register findITerm CLK]]] 0.2
 # The trees of the four clocks share buffers where the test muxes join
 # them, so a group entry reached from two clocks is delayed once, for the
 # first clock that reaches it. The panel clock goes first.
-set tolerance 0.04
 set delayed [dict create]
 foreach clock {pix_clk hl_clk rr_clk core_clk} {
-    set groups [clock_groups $clock]
+    set groups [without_panel [clock_groups $clock]]
     foreach iterm [sram_clock_pins] {
         set name [pin_name $iterm]
         set found [get_property [get_pins $name] arrival_max_rise]
@@ -318,72 +327,6 @@ foreach clock {pix_clk hl_clk rr_clk core_clk} {
             $clock $target $pass $inserted $shared]
         if {!$inserted} break
     }
-}
-
-# ----------------------------------------------------------------------------
-# Panel skew group
-# ----------------------------------------------------------------------------
-
-# The panel output registers drive their pads through buffers; the
-# forwarding gate drives pnl_clk through its own. The forwarding path is
-# delayed so that the pnl_clk falling edge at its pin sits midway between
-# the earliest and the latest data change, which places it half the pad's
-# rise/fall asymmetry after the falling data.
-proc pad_source {pad} {
-    set net [[$pad findITerm c2p] getNet]
-    while {1} {
-        set inst [[driver_of $net] getInst]
-        if {![string match sg13g2_buf_* [master_of $inst]]} {
-            return $inst
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-}
-
-set panel_pads {}
-set panel_registers {}
-foreach pad [$block getInsts] {
-    if {![regexp {^u_pad_pnl_(data_[0-9]+|hs|vs|de)\.u_cell$} [$pad getName]]} continue
-    lappend panel_pads $pad
-    lappend panel_registers [pad_source $pad]
-}
-if {[llength $panel_pads] != 51} {
-    error "cts: expected 51 panel pads, found [llength $panel_pads]"
-}
-
-# With both corners loaded, the generated pnl_clk takes its latency from
-# either corner, so lag and lead are measured by the project's skew script
-# on a scratch copy of the database, with the slow corner alone.
-proc panel_window {} {
-    global flow_dir
-    set scratch $flow_dir/10_cts_skew.odb
-    write_db $scratch
-    catch {exec env CHECK_DB=$scratch CHECK_CORNER=slow THREADS=$::env(THREADS) \
-        openroad -no_init -no_splash -exit $::env(FLOW_SRC)/panel_skew.tcl 2>@1} text
-    file delete $scratch
-    if {![regexp {worst lag ([-0-9.]+) ns, worst lead ([-0-9.]+) ns} $text -> lag lead]} {
-        error "cts: the panel skew script gave no result: [string range $text end-400 end]"
-    }
-    return [list $lag $lead]
-}
-
-# Each panel register is brought up to the latest of them at its own clock
-# pin, which leaves the group within the delay of one buffer.
-for {set pass 0} {$pass < 2} {incr pass} {
-    set latest 0.0
-    foreach register $panel_registers {
-        set latest [expr {max($latest, [arrival [$register getName]/CLK rise])}]
-    }
-    set inserted 0
-    foreach register $panel_registers {
-        set pin [$register getName]/CLK
-        set short [expr {$latest - [arrival $pin rise]}]
-        if {$short > $tolerance} {
-            incr inserted [delay_pin $pin $short]
-        }
-    }
-    estimate_parasitics -placement
-    puts [format "cts: panel registers brought to %.3f ns, pass %d, %d delay cells" $latest $pass $inserted]
 }
 
 # ----------------------------------------------------------------------------
@@ -462,43 +405,15 @@ foreach object $kept {
 }
 
 # ----------------------------------------------------------------------------
-# Forwarded clock offset
+# Panel skew group
 # ----------------------------------------------------------------------------
 
-# Centred after the repair, which may size the registers and move cells.
-set forward_pin [pin_name [$clock_gate findITerm CLK]]
-for {set pass 0} {$pass < 4} {incr pass} {
-    lassign [panel_window] lag lead
-    puts [format "cts: panel data lag %.3f ns, lead %.3f ns, pass %d" $lag $lead $pass]
-    set short [expr {($lag - $lead) / 2.0}]
-    if {$short < $tolerance || $pass == 3} break
-    delay_pin $forward_pin $short
-    detailed_placement -incremental
-    estimate_parasitics -placement
-}
-if {$short < -$tolerance} {
-    puts [format "cts: the forwarding path is %.3f ns late, which no delay can correct" [expr {-$short}]]
-}
-
-# Spread of the group, the gate taken against its own offset.
-set_case_analysis 0 [get_ports test_mode]
-set arrivals {}
-foreach register $panel_registers {
-    lappend arrivals [arrival [$register getName]/CLK rise]
-}
-set arrivals [lsort -real $arrivals]
-set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set group_spread  [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
-set gate_offset   [expr {[arrival $forward_pin fall] - $register_mean}]
-
-set skew_report [open $reports/10_cts_skew_group.txt w]
-puts $skew_report [format "panel registers  %d, clock arrival %.3f to %.3f ns, spread %.3f ns" \
-    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $group_spread]
-puts $skew_report [format "forwarding gate  offset %.3f ns after the register mean" $gate_offset]
-puts $skew_report [format "panel data       lag %.3f ns, lead %.3f ns at the slow corner" $lag $lead]
-close $skew_report
-puts [format "cts: panel skew group spread %.3f ns, forwarding gate offset %.3f ns" $group_spread $gate_offset]
-unset_case_analysis [get_ports test_mode]
+# The route stage balances the group and centres the forwarding path on
+# global routes. This is the window that it starts from.
+lassign [panel_window] lag lead
+lassign [report_panel_group $reports/10_cts_skew_group.txt $lag $lead] spread offset
+puts [format "cts: panel data lag %.3f ns, lead %.3f ns, spread %.3f ns, forwarding gate offset %.3f ns" \
+    $lag $lead $spread $offset]
 
 check_placement -verbose
 

@@ -1,0 +1,163 @@
+# ----------------------------------------------------------------------------
+# post_route.tcl -- repair on extracted routes, fill and final reports
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_SRC)/common.tcl
+
+load_stage 11_route
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# The panel outputs are judged by the project's skew script, as in the
+# route stage.
+set_false_path -to [get_ports {pnl_data[*] pnl_hs pnl_vs pnl_de}]
+
+source $::env(FLOW_SRC)/clock_tools.tcl
+source $::env(FLOW_SRC)/route_tools.tcl
+set delay_prefix post_route_delay
+
+set_route_layers
+
+# ----------------------------------------------------------------------------
+# Post-route repair
+# ----------------------------------------------------------------------------
+
+# Slew, capacitance and hold are repaired once more on extracted
+# parasitics, and the forwarding path is centred on them. Cells that the
+# repair leaves alone stay where they are, and only nets whose pins changed
+# or moved lose their wires.
+# The extractor rewrites the wires that it reads, and the detailed router
+# then takes the off-track pin wires at the SRAMs and pads for diagonal
+# (DRT-1010). Each extraction therefore runs in a session of its own on the
+# database as written.
+proc extract_routed {name} {
+    global flow_dir
+    exec env EXTRACT_DB=$flow_dir/$name.odb EXTRACT_SPEF=$flow_dir/$name.spef \
+        openroad -no_init -no_splash -exit $::env(FLOW_SRC)/extract.tcl >@ stdout 2>@ stderr
+    read_spef $flow_dir/$name.spef
+}
+
+extract_routed 11_route
+report_corners 11_route
+lassign [panel_window $flow_dir/11_route.spef] lag lead
+set short [expr {($lag - $lead) / 2.0}]
+puts [format "post-route: routed panel data lag %.3f ns, lead %.3f ns" $lag $lead]
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [list [master_of $inst] {*}[$inst getLocation]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before_nets [$net getName] [net_pins $net]
+}
+
+# The edits since the last repair leave the estimator with stale nets, and
+# repair stops on them (EST-0104). A placement estimate clears them, and the
+# extracted values are read again over it. Nets that the repair changes are
+# then estimated from placement.
+estimate_parasitics -placement
+read_spef $flow_dir/11_route.spef
+
+# The routes into the SRAM channels run about twice their estimated length,
+# so the repair aims at 60% of the slew limits and 80% of the capacitance
+# limits.
+keep_balanced 1
+repair_design -slew_margin 40 -cap_margin 20
+repair_timing -hold -hold_margin 0.03 -max_utilization 70 -max_buffer_percent 5
+keep_balanced 0
+
+if {$short > $tolerance} {
+    delay_pin [pin_name [$clock_gate findITerm CLK]] $short 0.5
+} elseif {$short < -$tolerance} {
+    foreach register $panel_registers {
+        delay_pin [$register getName]/CLK [expr {-$short}] 0.5
+    }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} continue
+    if {[lindex [dict get $before_insts $name] 0] ne [master_of $inst]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set new_cells 0
+set changed_cells 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now  [list [master_of $inst] {*}[$inst getLocation]]
+    if {![dict exists $before_insts $name]} {
+        incr new_cells
+    } elseif {[dict get $before_insts $name] ne $now} {
+        incr changed_cells
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+        dict set touched $name 1
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "post-route: $new_cells new cells, $changed_cells resized or moved, [dict size $touched] nets routed again"
+
+global_route -congestion_iterations 50 -congestion_report_file $reports/11_post_route_congestion.rpt
+route_detailed 11_post_route
+
+# ----------------------------------------------------------------------------
+# Fill cells
+# ----------------------------------------------------------------------------
+
+# Plain fill only: the kit's decap cells break rule M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+
+extract_routed final
+report_corners 11_post_route
+lassign [panel_window $flow_dir/final.spef] lag lead
+lassign [report_panel_group $reports/11_post_route_skew_group.txt $lag $lead] spread offset
+puts [format "11_post_route: panel data lag %.3f ns, lead %.3f ns, spread %.3f ns, forwarding gate offset %.3f ns" \
+    $lag $lead $spread $offset]
+report_design_area
