@@ -69,10 +69,81 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 read_spef $flow_dir/11_route.spef
 
+keep_balanced 1
+
+# repair_design judges nets by its own estimates, which miss the detour of
+# a route into an SRAM channel. Each net whose extracted slew at an SRAM
+# input is over 70% of the slow corner's limit of 0.595 ns gets an
+# sg13g2_buf_8 beside those pins, which drives them over a short stub.
+set sram_limit   [expr {0.7 * 0.5952}]
+set sram_buffers 0
+set sram_nets    [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set name [pin_name $iterm]
+        set pin  [get_pins $name]
+        if {[llength [get_property $pin clocks]]} continue
+        if {[get_property $pin slew_max] > $sram_limit} {
+            dict lappend sram_nets [[$iterm getNet] getName] $name
+        }
+    }
+}
+dict for {net pins} $sram_nets {
+    set points [lmap pin $pins {location_of [find_iterm $pin]}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    insert_buffer -net $net -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+        -buffer_name sram_input_$sram_buffers -net_name sram_input_net_$sram_buffers
+    incr sram_buffers
+}
+puts "post-route: $sram_buffers buffers at SRAM inputs over [format %.3f $sram_limit] ns"
+
+# The same holds for the other nets. With the design's slew and capacitance
+# limits at 85% of the Liberty defaults for the rest of this session, each
+# net that the extraction puts over them gets a stronger driver: a small
+# buffer becomes an sg13g2_buf_8, and any other driver gets one beside it.
+# Pad pins face the board, and clock nets keep their balance: both are left
+# out.
+set_max_transition   [expr {0.85 * 2.5074}] [current_design]
+set_max_capacitance  [expr {0.85 * 0.3}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set text [sta::redirect_string_end]
+set weak_nets [dict create]
+foreach line [split $text \n] {
+    if {![string match {*(VIOLATED)} $line]} continue
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)?\s*\(VIOLATED\)$} $line -> name]} {
+        error "post-route: unparsed line: $line"
+    }
+    if {[string match */pad $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [llength [get_property $pin clocks]]} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set weak_nets [$net getName] $net
+}
+set swapped  0
+set buffered 0
+dict for {name net} $weak_nets {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst isDoNotTouch] || [$net isDoNotTouch]} continue
+    if {[regexp {^sg13g2_buf_[124]$} [master_of $inst]]} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        incr swapped
+    } else {
+        insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [location_of $driver] \
+            -buffer_name weak_net_$buffered -net_name weak_net_net_$buffered
+        incr buffered
+    }
+}
+puts "post-route: [dict size $weak_nets] nets near their limits, $swapped drivers sized up, $buffered buffered"
+
 # The routes into the SRAM channels run about twice their estimated length,
 # so the repair aims at 60% of the slew limits and 80% of the capacitance
 # limits.
-keep_balanced 1
 repair_design -slew_margin 40 -cap_margin 20
 repair_timing -hold -hold_margin 0.03 -max_utilization 70 -max_buffer_percent 5
 keep_balanced 0

@@ -179,3 +179,12 @@ sources.VDD = [["TopMetal1",  363.12, 1638.00], ["TopMetal1", 2539.92, 1787.00],
                ["TopMetal2", 2447.00, 2539.92], ["TopMetal2", 1091.00,  363.12]]
 sources.VSS = [["TopMetal1",  379.12, 1738.00], ["TopMetal1", 2523.92, 1703.00],
                ["TopMetal2",  456.00, 2523.92], ["TopMetal2", 1262.00,  379.12]]
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The main rules and density, as at a release of over 10,000 cells. The
+# extra rules took over an hour on this die and are left out.
+[decks]
+extra_rules = false
