@@ -66,9 +66,11 @@ test or run that covers it. The run names refer to the top-level testbench
        one skew group of at most 150 ps at the slow corner, each register
        beside its pad. The budget sheet carries the asymmetry and the OCV of
        the whole unshared tree.
-     - ``flow/panel_skew.tcl`` on the routed chip: the registers are held
-       to 0.133 ns, but the slow corner still leads by 1.104 ns (open); the
-       fast corner passes
+     - ``flow/panel_skew.tcl`` on the routed chip with sign-off's
+       parasitics at the slow and fast corners, rising and falling data
+       apart (run record "Panel skew group on routes and a post-route
+       repair"). The group is balanced on global routes to 0.138 ns and
+       spreads to 0.217 ns once routed, over its 150 ps (open)
    * - R4
      - A shadow write after ``COMMIT`` is taken at the frame start although
        never committed, and core and panel can apply one commit on different
@@ -101,7 +103,9 @@ test or run that covers it. The run names refer to the top-level testbench
        clocks arrive at least 0.3 ns early.
      - routed timing on sign-off's parasitics: +1.023 ns of setup slack at
        the slow corner with the SRAM clocks 0.5 ns early (run record of the
-       balanced route)
+       balanced route); sign-off's slack check passes on the post-route
+       database (run record "Panel skew group on routes and a post-route
+       repair")
    * - R8
      - The decoder can lead the panel by one block row only, so the link
        cannot bank vertical blanking and the margin is 5.5%, not 8.7%.
@@ -117,7 +121,8 @@ test or run that covers it. The run names refer to the top-level testbench
      - Each output pad's outside pin is listed under ``[[timing.macro_pin]]``
        in the sign-off configuration and held to its tables' range.
      - electrical check on the routed chip: the 56 listed pad pins are held
-       to their tables' range and pass; other pins still fail (open)
+       to their tables' range and pass (run record "Panel skew group on
+       routes and a post-route repair")
    * - R10
      - The throughput figure is exactly 240 with no bubble, so one counted
        cycle without a column gives 239.9.

@@ -533,23 +533,27 @@ multiple of 30.24 um, the least common multiple of the 0.48 um site and the
 The core side follows from the utilization target of 54%, counted as
 standard cells plus SRAMs over the core less the 400 x 400 um reserved
 corner. The following table gives the derivation with the areas of the first
-placement (run record "First placement on the designed floorplan").
+placement (run record "First placement on the designed floorplan") and with
+the areas after repair, clock tree and routing at RTL freeze (run record
+"Panel skew group on routes and a post-route repair", sign-off figures).
 
-============================== ===================== ==================
-Item                           First placement       At 54%
-============================== ===================== ==================
-Standard cells                 0.857 mm2             0.857 mm2
-SRAMs (3 x 1P, 9 x 2P)         1.595 mm2             1.595 mm2
-Core less corner               4.321 mm2             4.541 mm2
-Core side                      2116.8 um             2177.3 um (72 x 30.24)
-Die side                       2903.04 um            2963.5 um
-Utilization                    56.7%                 54.0%
-============================== ===================== ==================
+============================== ================== ================== ==================
+Item                           First placement    At freeze          Freeze outline
+============================== ================== ================== ==================
+Standard cells                 0.857 mm2          1.002 mm2          1.002 mm2
+SRAMs (3 x 1P, 9 x 2P)         1.595 mm2          1.595 mm2          1.595 mm2
+Core less corner               4.321 mm2          4.321 mm2          4.848 mm2
+Core side                      2116.8 um          2116.8 um          2237.76 um (74 x 30.24)
+Die side                       2903.04 um         2903.04 um         3024.0 um
+Utilization                    56.7%              60.1%              53.6%
+============================== ================== ================== ==================
 
-The pad ring alone needs a die of 27 x 80 um plus two pad rows and corners,
-about 2800 um, so the core is the larger of the two. The first placement ran
-at 2116.8 um, planned from the estimate of 0.7 mm2 of cells. The outline is
-fixed at RTL freeze from the areas after repair, and never grows after that.
+At 54% the core less the corner must hold 2.597 / 0.54 = 4.809 mm2, so the
+core is 4.969 mm2 and its side 2229.1 um, which rounds up to 74 rows of
+30.24 um. The pad ring alone needs a die of 27 x 80 um plus two pad rows and
+corners, about 2800 um, so the core is the larger of the two. The outline is
+frozen at a core of 2237.76 um square (die 3024.0 um) and never grows. The
+routed chip runs at 2116.8 um, inside it.
 
 10.2 Regions and macros
 -----------------------

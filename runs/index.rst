@@ -18,7 +18,9 @@ placement         detail pl.  ef3277d      +0.263    0.000    n/a      n/a      
 first_route       routed      work. copy   +0.131    n/a      -0.005   0         0          40,153 / 0.987 mm2 cells
 balanced_route    routed      5e1e273      +0.216    0.000    -0.013   0         0          2.582 mm2 with SRAMs
 eco_attempt       post-route  not commit.  n/a       n/a      +0.021   n/a       failed     repair done, reroute failed
+post_route        post-route  f3da3fd      +0.087    0.000    +0.038   0         0          40,828 / 1.002 mm2 cells
 ================= =========== ============ ========= ======== ======== ========= ========== =======================
 
 The hold figure of eco_attempt was read before rerouting, and that run left
-no database.
+no database. The figures of post_route are sign-off's, at the slow corner
+for setup and the fast corner for hold.
