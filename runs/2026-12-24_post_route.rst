@@ -156,3 +156,12 @@ interface_timing.tcl shift      both   pass
 check_floorplan.tcl                    pass, utilization 60.1%, reserved corner empty
 scan shift simulation                  pass, chains of 4,199 and 4,200 flops
 =============================== ====== ===================================================
+
+The GDS stage streamed this database with the kit's seal ring and its metal
+fill without Activ fill. On that GDS, sign-off's LVS passes (25 of 25 items,
+SRAMs and I/O cells as the kit's black boxes), and its DRC, with the main
+rules and density but without the kit's extra rules, finds only the 35
+density markers listed in signoff/pending (AFil.g, AFil.g2, GFil.g and
+M1Fil.h to M5Fil.h). The figures of ``runs/signoff.csv`` were written by
+``signoff run --only gatesim,logic,layout,timing --record`` on this
+database.
