@@ -7,15 +7,14 @@ SHELL        := /bin/bash
 
 THREADS      ?= 4
 FLOW_DIR     ?= build/flow
-FLOW_SDC     ?= constraints/flow.sdc
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
 
-export THREADS FLOW_DIR FLOW_SDC RTL_FILES
+export THREADS FLOW_DIR RTL_FILES
 export FLOW_SRC := flow
 export TMPDIR   := /tmp
 
 OPENROAD     := openroad -no_init -no_splash -exit
-STAGE_DEPS   := flow/common.tcl $(FLOW_SDC) constraints/clocks.sdc constraints/ports.sdc
+STAGE_DEPS   := flow/common.tcl constraints/func.sdc constraints/shift.sdc constraints/clocks.sdc constraints/ports.sdc
 STAMP_DIR    := $(FLOW_DIR)/stamps
 
 # ----------------------------------------------------------------------------
@@ -34,9 +33,9 @@ endef
 
 $(eval $(call content_stamp,1_synth,flow/synth.tcl flow/abc_delay.script $(RTL_FILES)))
 $(eval $(call content_stamp,2_scan,flow/scan.tcl flow/common.tcl))
-$(eval $(call content_stamp,3_floorplan,flow/floorplan.tcl flow/pads.txt $(STAGE_DEPS)))
-$(eval $(call content_stamp,4_macros,flow/macros.tcl $(STAGE_DEPS)))
-$(eval $(call content_stamp,5_grid,flow/grid.tcl $(STAGE_DEPS)))
+$(eval $(call content_stamp,3_floorplan,flow/floorplan.tcl flow/outline.tcl flow/pads.txt $(STAGE_DEPS)))
+$(eval $(call content_stamp,4_macros,flow/macros.tcl flow/outline.tcl $(STAGE_DEPS)))
+$(eval $(call content_stamp,5_grid,flow/grid.tcl flow/outline.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,6_global_place,flow/global_place.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,7_scan_chains,flow/scan_chains.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,8_resize,flow/resize.tcl $(STAGE_DEPS)))
@@ -44,9 +43,9 @@ $(eval $(call content_stamp,9_detail_place,flow/detail_place.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,10_cts,flow/cts.tcl flow/clock_tools.tcl flow/panel_skew.tcl constraints/func.sdc $(STAGE_DEPS)))
 $(eval $(call content_stamp,11_route,flow/route.tcl flow/route_tools.tcl flow/clock_tools.tcl flow/panel_skew.tcl constraints/func.sdc $(STAGE_DEPS)))
 $(eval $(call content_stamp,11_post_route,flow/post_route.tcl flow/extract.tcl flow/route_tools.tcl flow/clock_tools.tcl flow/panel_skew.tcl constraints/func.sdc $(STAGE_DEPS)))
-$(eval $(call content_stamp,12_gds,flow/gds.py))
+$(eval $(call content_stamp,12_gds,flow/gds.py flow/fill.py flow/check_gds_corner.py flow/outline.tcl))
 $(eval $(call content_stamp,placed,flow/report_timing.tcl constraints/func.sdc constraints/shift.sdc $(STAGE_DEPS)))
-$(eval $(call content_stamp,check_floorplan,flow/check_floorplan.tcl))
+$(eval $(call content_stamp,check_floorplan,flow/check_floorplan.tcl flow/outline.tcl))
 
 .PHONY: FORCE
 FORCE:
@@ -103,7 +102,7 @@ $(FLOW_DIR)/9_detail_place.odb: $(STAMP_DIR)/9_detail_place.sum $(FLOW_DIR)/8_re
 
 $(FLOW_DIR)/10_cts.odb: $(STAMP_DIR)/10_cts.sum $(FLOW_DIR)/9_detail_place.odb
 	$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/logs/10_cts.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/10_cts.log; exit 1)
-	@grep "^cts: \(slow\|fast\)" $(FLOW_DIR)/logs/10_cts.log
+	@grep "^cts: \(func\|shift\)_" $(FLOW_DIR)/logs/10_cts.log
 
 $(FLOW_DIR)/11_route.odb: $(STAMP_DIR)/11_route.sum $(FLOW_DIR)/10_cts.odb
 	$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/logs/11_route.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/11_route.log; exit 1)
@@ -124,8 +123,11 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
 KIT_SCRIPTS  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT  := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-# The seal ring takes the die size from the DEF. Metal fill only: the kit's
-# Activ and GatPoly fill runs for hours on a die of this size.
+# The seal ring takes the die size from the DEF. The kit's filler places the
+# metal fill only, because its Activ and GatPoly fill runs for hours on a die
+# of this size. fill.py adds those in tiles, clears every layer below
+# TopMetal1 out of the reserved corner and tops up the metal density in the
+# windows around it.
 $(FLOW_DIR)/final.gds: $(STAMP_DIR)/12_gds.sum $(FLOW_DIR)/final.def
 	@mkdir -p $(FLOW_DIR)/logs
 	klayout -zz -r flow/gds.py -rd in_def=$(FLOW_DIR)/final.def -rd out_gds=$(FLOW_DIR)/12_streamed.gds \
@@ -134,8 +136,11 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/12_gds.sum $(FLOW_DIR)/final.def
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
 	    -rd input=$(FLOW_DIR)/12_streamed.gds -rd output=$(FLOW_DIR)/12_sealed.gds >> $(FLOW_DIR)/logs/12_gds.log 2>&1 \
 	    || (tail -20 $(FLOW_DIR)/logs/12_gds.log; exit 1)
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $@) -rd no_activ \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $(FLOW_DIR)/12_metal_fill.gds) -rd no_activ \
 	    $(FLOW_DIR)/12_sealed.gds >> $(FLOW_DIR)/logs/12_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/12_gds.log; exit 1)
+	$(KIT_KLAYOUT) -r flow/fill.py -rd input=$(FLOW_DIR)/12_metal_fill.gds -rd output=$(abspath $@) \
+	    -rd def_file=$(FLOW_DIR)/final.def -rd threads=$(THREADS) >> $(FLOW_DIR)/logs/12_gds.log 2>&1 \
+	    || (tail -20 $(FLOW_DIR)/logs/12_gds.log; exit 1)
 	@test -s $@
 
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/layout_image.py
@@ -162,12 +167,36 @@ $(FLOW_DIR)/placed.txt: $(STAMP_DIR)/placed.sum $(FLOW_DIR)/9_detail_place.odb
 check-floorplan: $(STAMP_DIR)/check_floorplan.sum $(FLOW_DIR)/9_detail_place.odb
 	CHECK_DB=$(FLOW_DIR)/9_detail_place.odb $(OPENROAD) flow/check_floorplan.tcl
 
+.PHONY: check-gds-corner
+check-gds-corner: $(FLOW_DIR)/final.gds
+	$(PYTHON_EXE) flow/check_gds_corner.py $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def flow/outline.tcl
+
 # ----------------------------------------------------------------------------
 # Documents
 # ----------------------------------------------------------------------------
 
-doc/pads.rst: flow/pads.txt flow/pad_doc.py
-	python3 flow/pad_doc.py flow/pads.txt $@
+# The pads are fixed at the floorplan and never move later, so the pad
+# centres are read from a DEF of the floorplan database. PAD_DEF can name
+# another, such as $(FLOW_DIR)/final.def.
+PADS_DIR     ?= build/pads
+PAD_DEF      ?= $(PADS_DIR)/floorplan.def
+BONDPAD_LEF  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+
+.PHONY: pads-doc check-bond-list
+
+$(PADS_DIR)/floorplan.def: $(FLOW_DIR)/3_floorplan.odb
+	@mkdir -p $(@D)
+	rm -f $@
+	echo "read_db $<; write_def $@" | $(OPENROAD) > $(PADS_DIR)/floorplan_def.log 2>&1
+	@test -s $@ || (cat $(PADS_DIR)/floorplan_def.log; exit 1)
+
+pads-doc: doc/pads.rst
+
+doc/pads.rst: flow/pads.txt flow/pad_doc.py $(PAD_DEF)
+	python3 flow/pad_doc.py --map flow/pads.txt --def $(PAD_DEF) --lef $(BONDPAD_LEF) --out $@
+
+check-bond-list: flow/pads.txt flow/pad_doc.py flow/check_bond_list.py rtl/rift_tcon.sv $(PAD_DEF)
+	python3 flow/check_bond_list.py --map flow/pads.txt --rtl rtl/rift_tcon.sv --def $(PAD_DEF) --lef $(BONDPAD_LEF)
 
 # ----------------------------------------------------------------------------
 # Model, cases and sign-off runs
@@ -235,3 +264,65 @@ ci: model-test check-cases four-state function flow-ci early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The views are taken from the routed database as it stands: this target
+# never rebuilds it. Every view is read back by a tool that uses it, and
+# the small text views are copied to views/ only when all read-backs pass.
+# The flow's extraction rules are the kit's nominal set alone, so the SPEF
+# is named nom and every corner is timed with it.
+VIEWS_DIR     ?= build/views
+VIEWS_THREADS ?= 2
+VIEW_MODES    := func shift
+VIEW_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_SMALL    := $(VIEW_MODES:%=rift_tcon.%.sdc) rift_tcon.lef $(VIEW_CORNERS:%=rift_tcon.%.lib)
+VIEW_LOGS      = $(VIEWS_DIR)/logs
+VIEW_RUN       = env FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS)
+VIEW_STA      := sta -no_init -no_splash -exit
+
+.PHONY: views view-sums
+
+views:
+	@for file in $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds; do \
+	    test -s $$file || { echo "views: $$file is missing"; exit 1; }; \
+	done
+	mkdir -p $(VIEW_LOGS)
+	rm -f $(VIEWS_DIR)/rift_tcon.*
+
+	$(VIEW_RUN) $(OPENROAD) flow/views.tcl > $(VIEW_LOGS)/views.log 2>&1 || (tail -20 $(VIEW_LOGS)/views.log; exit 1)
+	$(VIEW_RUN) EXTRACT_DB=$(FLOW_DIR)/final.odb EXTRACT_SPEF=$(VIEWS_DIR)/rift_tcon.nom.spef \
+	    $(OPENROAD) flow/extract.tcl > $(VIEW_LOGS)/extract.log 2>&1 || (tail -20 $(VIEW_LOGS)/extract.log; exit 1)
+	for mode in $(VIEW_MODES); do \
+	    $(VIEW_RUN) VIEWS_MODE=$$mode $(VIEW_STA) flow/views_sdc.tcl > $(VIEW_LOGS)/sdc_$$mode.log 2>&1 \
+	        || { tail -20 $(VIEW_LOGS)/sdc_$$mode.log; exit 1; }; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	    $(VIEW_RUN) VIEWS_CORNER=$$corner $(OPENROAD) flow/views_liberty.tcl > $(VIEW_LOGS)/liberty_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEW_LOGS)/liberty_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/rift_tcon.gds
+
+	failed=0; \
+	for mode in $(VIEW_MODES); do \
+	    for corner in $(VIEW_CORNERS); do \
+	        log=$(VIEW_LOGS)/timing_$${mode}_$$corner.log; \
+	        $(VIEW_RUN) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(VIEW_STA) flow/views_timing.tcl > $$log 2>&1 \
+	            || { tail -20 $$log; failed=1; }; \
+	        grep "^views:" $$log; \
+	    done; \
+	done; \
+	$(VIEW_RUN) $(OPENROAD) flow/views_read.tcl > $(VIEW_LOGS)/read.log 2>&1 || { tail -20 $(VIEW_LOGS)/read.log; failed=1; }; \
+	grep "^views:" $(VIEW_LOGS)/read.log; \
+	klayout -zz -r flow/views_gds.py -rd gds=$(VIEWS_DIR)/rift_tcon.gds -rd die=$(VIEWS_DIR)/rift_tcon.die || failed=1; \
+	exit $$failed
+
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_SMALL)) views/
+	@wc -c $(addprefix views/,$(VIEW_SMALL))
+	@flow/views_sums.sh $(VIEWS_DIR)
+
+view-sums:
+	flow/views_sums.sh $(VIEWS_DIR)

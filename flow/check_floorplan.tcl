@@ -2,13 +2,16 @@
 # check_floorplan.tcl -- placed design against floorplan and scan targets
 # ----------------------------------------------------------------------------
 
-set check_db $::env(CHECK_DB)
-set pad_file $::env(FLOW_SRC)/pads.txt
+source $::env(FLOW_SRC)/outline.tcl
+
+set check_db    $::env(CHECK_DB)
+set pad_file    $::env(FLOW_SRC)/pads.txt
+set config_file signoff/rift_tcon.toml
 
 # The core is sized for 54% at synthesis. Scan flops, tie cells and repair
 # may add up to twelve points before the tree.
 set max_utilization   0.66
-set corner_side       400.0
+set corner_side       $outline(corner_side)
 set chain_count       2
 set chain_balance     0.10
 set pin_clearance     40.0
@@ -74,6 +77,13 @@ proc overlaps {box x0 y0 x1 y1} {
 
 if {[$core dx] != [$core dy]} {
     fail "the core is [um [$core dx]] x [um [$core dy]] um, not square"
+}
+if {[$core dx] != round($outline(core_side) * $dbu) || [$core xMin] != round($outline(core_offset) * $dbu)} {
+    fail "the core is [um [$core dx]] um at [um [$core xMin]] um, the outline gives $outline(core_side) um at $outline(core_offset) um"
+}
+set die [$block getDieArea]
+if {[$die dx] != round($outline(die_side) * $dbu) || [$die dy] != [$die dx]} {
+    fail "the die is [um [$die dx]] x [um [$die dy]] um, the outline gives $outline(die_side) um"
 }
 
 set corner_x0 [$core xMin]
@@ -246,6 +256,108 @@ if {$pad_insts != $pad_count} {
     fail "the layout holds $pad_insts pads and the pad map $pad_count"
 }
 puts "pads: $pad_count on their sides"
+
+# One pin a port, on its bond pad
+foreach bterm [$block getBTerms] {
+    set pins [llength [$bterm getBPins]]
+    if {[[$bterm getNet] isSpecial]} continue
+    if {$pins != 1} {
+        fail "port [$bterm getName] has $pins pins"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+
+# Sign-off feeds each core rail on its ring opposite each of its pads. The
+# points in the sign-off configuration must lie on the ring of their net,
+# on the side and within the width of one of its pads, and every VDD and
+# VSS pad must have one.
+set stream [open $config_file]
+set config [read $stream]
+close $stream
+set sources {}
+foreach {all net body} [regexp -all -inline {sources\.(\w+)\s*=\s*\[((?:\s*\[[^\]]*\]\s*,?)+)\s*\]} $config] {
+    foreach {point layer x y} [regexp -all -inline {\[\s*"(\w+)"\s*,\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]} $body] {
+        lappend sources [list $net $layer $x $y]
+    }
+}
+if {![llength $sources]} {
+    fail "no supply feed points in $config_file"
+}
+
+proc on_ring {net layer x y} {
+    global block dbu
+    set point_x [expr {round($x * $dbu)}]
+    set point_y [expr {round($y * $dbu)}]
+    set net [$block findNet $net]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+            if {[$box xMin] <= $point_x && $point_x <= [$box xMax] && [$box yMin] <= $point_y && $point_y <= [$box yMax]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set fed [dict create]
+set expected_sources {}
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {$cell ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} continue
+    set net [expr {$cell eq "sg13g2_IOPadVdd" ? "VDD" : "VSS"}]
+    set box  [$inst getBBox]
+    set side [side_of $box]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set half [expr {$outline(pad_width) / 2.0}]
+    set inner [expr {$outline(ring_offset) + $outline(ring_width) / 2.0}]
+    set depth [expr {$net eq "VSS" ? $inner : $inner + $outline(ring_width) + $outline(ring_spacing)}]
+    switch $side {
+        west  { set point [list TopMetal1 [expr {[$core xMin] / double($dbu) - $depth}] $centre_y] }
+        east  { set point [list TopMetal1 [expr {[$core xMax] / double($dbu) + $depth}] $centre_y] }
+        south { set point [list TopMetal2 $centre_x [expr {[$core yMin] / double($dbu) - $depth}]] }
+        north { set point [list TopMetal2 $centre_x [expr {[$core yMax] / double($dbu) + $depth}]] }
+        default { fail "supply pad [$inst getName] is not in the pad ring"; continue }
+    }
+    lappend expected_sources [format {%s ["%s", %.2f, %.2f]} $net {*}$point]
+    set found 0
+    foreach source $sources {
+        lassign $source source_net layer x y
+        if {$source_net ne $net} continue
+        if {$side in {west east}} {
+            set near [expr {abs($y - $centre_y) <= $half}]
+        } else {
+            set near [expr {abs($x - $centre_x) <= $half}]
+        }
+        if {$near && $layer eq [lindex $point 0]} {
+            set found 1
+            dict set fed $source 1
+        }
+    }
+    if {!$found} {
+        fail "supply pad [$inst getName] ($net, $side) has no feed point in $config_file"
+    }
+}
+foreach source $sources {
+    lassign $source net layer x y
+    if {![on_ring $net $layer $x $y]} {
+        fail "feed point $net $layer ($x, $y) lies on no $layer ring shape of $net"
+    }
+    if {![dict exists $fed $source]} {
+        fail "feed point $net $layer ($x, $y) faces no $net pad"
+    }
+}
+puts "supply feed points: [llength $sources] in $config_file; opposite each pad:"
+foreach line $expected_sources {
+    puts "    $line"
+}
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -30,6 +30,24 @@ proc location_of {iterm} {
     return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
 
+# Mode shift carries core_clk through the test muxes into every tree and
+# times the functional clock ports as data inputs, while a pin's arrival is
+# the latest over all scenes. Clock balancing therefore reads the functional
+# trees alone: in mode shift test_mode is held at 0 and the functional clock
+# ports are held still, and both are set back afterwards.
+proc functional_clocks {} {
+    use_mode shift
+    set_case_analysis 0 [get_ports {test_mode hl_clk pix_clk rr_clk}]
+    use_mode func
+}
+
+proc test_clocks {} {
+    use_mode shift
+    unset_case_analysis [get_ports {hl_clk pix_clk rr_clk}]
+    set_case_analysis 1 [get_ports test_mode]
+    use_mode func
+}
+
 proc arrival {pin edge} {
     set value [get_property [get_pins $pin] arrival_max_$edge]
     if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
@@ -184,6 +202,7 @@ proc panel_window {{spef ""}} {
 # script brings the parasitics up to date after each pass.
 proc balance_panel {tag update} {
     global panel_registers tolerance
+    functional_clocks
     for {set pass 0} {$pass < 2} {incr pass} {
         set latest 0.0
         foreach register $panel_registers {
@@ -201,6 +220,7 @@ proc balance_panel {tag update} {
         if {!$inserted} break
         uplevel #0 $update
     }
+    test_clocks
 }
 
 # The pnl_clk falling edge is centred in the data window: a late window
@@ -229,7 +249,7 @@ proc center_forwarding {tag spef_script update} {
 # Spread of the group, and the forwarding gate against the register mean.
 proc report_panel_group {file lag lead} {
     global panel_registers clock_gate
-    set_case_analysis 0 [get_ports test_mode]
+    functional_clocks
     set arrivals {}
     foreach register $panel_registers {
         lappend arrivals [arrival [$register getName]/CLK rise]
@@ -244,6 +264,6 @@ proc report_panel_group {file lag lead} {
     puts $stream [format "forwarding gate  offset %.3f ns after the register mean" $offset]
     puts $stream [format "panel data       lag %.3f ns, lead %.3f ns at the slow corner" $lag $lead]
     close $stream
-    unset_case_analysis [get_ports test_mode]
+    test_clocks
     return [list $spread $offset]
 }

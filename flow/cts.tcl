@@ -69,7 +69,7 @@ clock_tree_synthesis \
     -distance_between_buffers 150 \
     -repair_clock_nets
 
-set_propagated_clock [all_clocks]
+in_modes { set_propagated_clock [all_clocks] }
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -173,7 +173,7 @@ puts "cts: $twins clock drivers twinned, $far_count buffers for far sinks"
 # group's mean arrival at the slow corner. A group is a clock gate with its
 # registers, a leaf buffer with ungated registers, or one SRAM clock pin.
 # Timing here is functional: test_mode at 0.
-set_case_analysis 0 [get_ports test_mode]
+functional_clocks
 
 # Entry pin of the group that a register clock pin belongs to: the CLK pin
 # of the first clock gate above it, else the input of its leaf buffer where
@@ -366,22 +366,22 @@ foreach {name offset} $early {
     }
 }
 
-unset_case_analysis [get_ports test_mode]
+test_clocks
 
 # ----------------------------------------------------------------------------
 # Post-tree repair
 # ----------------------------------------------------------------------------
 
-# Port budgets follow the built tree, so the constraints are read again.
+# Reading the constraints a second time into a mode breaks its clock
+# gating checks (-6 ns at the gates in mode func), so they are read once.
 set ::clock_tree_built 1
-read_flow_sdc
-set_propagated_clock [all_clocks]
+in_modes { set_propagated_clock [all_clocks] }
 
 # With both corners loaded, the generated pnl_clk takes its latency from
 # either corner, so the panel outputs read up to 7 ns short here. They are
 # judged by the project's skew and interface scripts, one corner at a time,
 # and are left out of the repair.
-set_false_path -to [get_ports {pnl_data[*] pnl_hs pnl_vs pnl_de}]
+in_modes { set_false_path -to [get_ports {pnl_data[*] pnl_hs pnl_vs pnl_de}] }
 estimate_parasitics -placement
 
 # The forwarding gate, the pad drivers and the pad nets stay as balanced.
@@ -423,11 +423,11 @@ check_placement -verbose
 
 estimate_parasitics -placement
 set summary [open $reports/10_cts_summary.txt w]
-foreach corner {slow fast} {
+foreach scene $flow_scenes {
     foreach {check delay} {setup max hold min} {
-        set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+        set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
         set worst [get_property [lindex $paths 0] slack]
-        set line [format "%-5s %-6s worst slack %7.3f ns" $corner $check $worst]
+        set line [format "%-10s %-6s worst slack %7.3f ns" $scene $check $worst]
         puts $summary $line
         puts "cts: $line"
     }

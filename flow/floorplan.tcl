@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_SRC)/common.tcl
+source $::env(FLOW_SRC)/outline.tcl
 
 load_stage 2_scan
 
@@ -12,17 +13,13 @@ set block [ord::get_db_block]
 # Die and core
 # ----------------------------------------------------------------------------
 
-# The pad row is 180 um deep behind 140 um of bond pad and seal ring. The
-# 73 um between the pads and the core carry the core ring and the routes from
-# the pads to the channel mouths. The core side is a multiple of 30.24 um,
-# the least common multiple of the 0.48 um site and the 3.78 um row, so the
-# rows fill a square core exactly.
-set core_offset  393.12
-set core_side   2116.8
-set die_side    [expr {2 * $core_offset + $core_side}]
-set pad_offset   140.0
-set pad_depth    180.0
-set corner_side  400.0
+# Every figure of the outline comes from flow/outline.tcl.
+set core_offset $outline(core_offset)
+set core_side   $outline(core_side)
+set die_side    $outline(die_side)
+set pad_offset  $outline(pad_offset)
+set pad_depth   $outline(pad_depth)
+set corner_side $outline(corner_side)
 
 set core_end [expr {$core_offset + $core_side}]
 initialize_floorplan \
@@ -78,7 +75,7 @@ proc find_pad {instance cell} {
 
 # Pads of one zone are spread evenly along it, so the gaps between them take
 # I/O fillers. The corner zone ends where the reserved corner ends.
-set pad_width   80.0
+set pad_width  $outline(pad_width)
 set row_start  [expr {$pad_offset + $pad_depth}]
 set row_end    [expr {$die_side - $row_start}]
 set corner_end [expr {$core_offset + $corner_side}]
@@ -132,6 +129,26 @@ connect_by_abutment
 
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $pad_insts
 place_io_terminals */pad
+
+# place_io_terminals gives each port a pin on its bond pad, beside the pin
+# on the pad cell's edge that the netlist brought. The detailed router takes
+# one pin a port (DRT-0302), so the larger one, on the bond pad, is kept.
+set removed 0
+foreach bterm [$block getBTerms] {
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+        set area 0
+        foreach box [$bpin getBoxes] {
+            set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+        }
+        lappend pins [list $area $bpin]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 $pins] 1 end] {
+        odb::dbBPin_destroy [lindex $entry 1]
+        incr removed
+    }
+}
+puts "floorplan: $removed second port pins removed"
 remove_io_rows
 
 save_stage 3_floorplan

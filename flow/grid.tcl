@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_SRC)/common.tcl
+source $::env(FLOW_SRC)/outline.tcl
 
 load_stage 4_macros
 
@@ -32,8 +33,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal1 and TopMetal2 only, so core power reaches its north and east
 # edges for the blocks that are added there.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {12.0 12.0} -spacings {4.0 4.0} \
-    -core_offsets {8.0 8.0} -connect_to_pads
+set ring_width   [list $outline(ring_width) $outline(ring_width)]
+set ring_spacing [list $outline(ring_spacing) $outline(ring_spacing)]
+set ring_offset  [list $outline(ring_offset) $outline(ring_offset)]
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
+    -core_offsets $ring_offset -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0  -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0  -pitch 75.6 -offset 13.6 -extend_to_core_ring

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_SRC)/common.tcl
+source $::env(FLOW_SRC)/outline.tcl
 
 load_stage 3_floorplan
 
@@ -151,23 +152,38 @@ foreach colour {red green blue} {
 # Placement
 # ----------------------------------------------------------------------------
 
-# Offsets in um from the core's lower-left corner. The pins lie on the
-# bottom edge in R0, so MX faces them north. Every macro keeps its upright
-# orientation, because its supply pins run upright on Metal4 and the Metal5
-# straps that join them run across.
+# Offsets in um from the core's lower-left corner, all from the outline
+# (flow/outline.tcl). The pins lie on the bottom edge in R0, so MX faces
+# them north. Every macro keeps its upright orientation, because its supply
+# pins run upright on Metal4 and the Metal5 straps that join them run across.
 set slot_width  [expr {double([[[lindex $slot_srams 0] getMaster] getWidth]) / $dbu}]
 set slot_height [expr {double([[[lindex $slot_srams 0] getMaster] getHeight]) / $dbu}]
-set channel     100.0
-set pair_gap     40.8
+set above_width [expr {double([[[lindex $above_srams 0] getMaster] getWidth]) / $dbu}]
+set channel     $outline(channel)
 set east_x      [expr {$core_side - $slot_width}]
-set pair_1      490.0
+
+# The east column holds two pairs and a single SRAM below the north strip;
+# what is left of its height goes to the two gaps behind the pairs.
+set stack       [expr {$core_side - $outline(north_strip) - $outline(slot_y0)}]
+set pair_gap    [expr {($stack - 5 * $slot_height - 2 * $channel) / 2.0}]
+if {$pair_gap < 40.0} {
+    error "macros: the slot columns leave only [format %.2f $pair_gap] um between pairs"
+}
+set pair_1      $outline(slot_y0)
 set pair_2      [expr {$pair_1 + 2 * $slot_height + $channel + $pair_gap}]
-set top_single  1640.0
+set top_single  [expr {$pair_2 + 2 * $slot_height + $channel + $pair_gap}]
+puts [format "macros: pin channels %.2f um, gaps behind pairs %.2f um" $channel $pair_gap]
+
+proc above_x {index} {
+    global outline above_width
+    expr {$outline(above_x0) + $index * ($above_width + $outline(above_gap))}
+}
+set above_y $outline(above_y)
 
 set plan [list \
-    [lindex $above(red) 0]        420.0  60.0                                           MX \
-    [lindex $above(green) 0]     866.64  60.0                                           MX \
-    [lindex $above(blue) 0]     1313.28  60.0                                           MX \
+    [lindex $above(red) 0]      [above_x 0]  $above_y                                    MX \
+    [lindex $above(green) 0]    [above_x 1]  $above_y                                    MX \
+    [lindex $above(blue) 0]     [above_x 2]  $above_y                                    MX \
     [lindex $slots(red) 0]          0.0  $pair_1                                        MX \
     [lindex $slots(red) 1]          0.0  [expr {$pair_1 + $slot_height + $channel}]     R0 \
     [lindex $slots(red) 2]          0.0  $pair_2                                        MX \
@@ -202,7 +218,7 @@ foreach {name x y orient} $plan {
 
 # The corner is kept for the process monitor and the power-on reset: no
 # cell, no macro and no Metal1 to Metal5 shape.
-set corner_side 400.0
+set corner_side $outline(corner_side)
 set corner_x1 [expr {round(($core_x + $corner_side) * $dbu)}]
 set corner_y1 [expr {round(($core_y + $corner_side) * $dbu)}]
 set corner_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] $corner_x1 $corner_y1]

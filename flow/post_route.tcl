@@ -7,11 +7,11 @@ source $::env(FLOW_SRC)/common.tcl
 load_stage 11_route
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
+in_modes { set_propagated_clock [all_clocks] }
 
 # The panel outputs are judged by the project's skew script, as in the
 # route stage.
-set_false_path -to [get_ports {pnl_data[*] pnl_hs pnl_vs pnl_de}]
+in_modes { set_false_path -to [get_ports {pnl_data[*] pnl_hs pnl_vs pnl_de}] }
 
 source $::env(FLOW_SRC)/clock_tools.tcl
 source $::env(FLOW_SRC)/route_tools.tcl
@@ -147,6 +147,20 @@ puts "post-route: [dict size $weak_nets] nets near their limits, $swapped driver
 repair_design -slew_margin 40 -cap_margin 20
 repair_timing -hold -hold_margin 0.03 -max_utilization 70 -max_buffer_percent 5
 keep_balanced 0
+
+# Panel skew group
+# Detailed routes move the group's clock pins apart by up to twice their
+# spread on global routes, so the group is balanced once more on the
+# extracted routes and the forwarding offset is taken afresh. Nets that
+# the balance adds are estimated from placement until they are routed.
+proc refresh_extracted {} {
+    estimate_parasitics -placement
+    read_spef $::flow_dir/11_route.spef
+}
+balance_panel post-route refresh_extracted
+lassign [panel_window $flow_dir/11_route.spef] lag lead
+set short [expr {($lag - $lead) / 2.0}]
+puts [format "post-route: balanced panel data lag %.3f ns, lead %.3f ns" $lag $lead]
 
 if {$short > $tolerance} {
     delay_pin [pin_name [$clock_gate findITerm CLK]] $short 0.5

@@ -7,39 +7,15 @@ source $::env(FLOW_SRC)/common.tcl
 load_stage 10_cts
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
+in_modes { set_propagated_clock [all_clocks] }
 
 # The panel outputs are judged by the project's skew and interface scripts
 # with one corner loaded, as in the clock tree stage.
-set_false_path -to [get_ports {pnl_data[*] pnl_hs pnl_vs pnl_de}]
+in_modes { set_false_path -to [get_ports {pnl_data[*] pnl_hs pnl_vs pnl_de}] }
 
 source $::env(FLOW_SRC)/clock_tools.tcl
 source $::env(FLOW_SRC)/route_tools.tcl
 set delay_prefix panel_delay
-
-# ----------------------------------------------------------------------------
-# Port pins
-# ----------------------------------------------------------------------------
-
-# The pad ring gives each port a pin on its bond pad and a second one on the
-# pad cell's edge. The detailed router takes one pin a port (DRT-0302), so
-# the larger one, on the bond pad, is kept.
-set removed 0
-foreach bterm [$block getBTerms] {
-    set pins {}
-    foreach bpin [$bterm getBPins] {
-        set area 0
-        foreach box [$bpin getBoxes] {
-            set area [expr {$area + double([$box getDX]) * [$box getDY]}]
-        }
-        lappend pins [list $area $bpin]
-    }
-    foreach entry [lrange [lsort -real -decreasing -index 0 $pins] 1 end] {
-        odb::dbBPin_destroy [lindex $entry 1]
-        incr removed
-    }
-}
-puts "route: $removed second port pins removed"
 
 # ----------------------------------------------------------------------------
 # Global route

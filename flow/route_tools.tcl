@@ -15,13 +15,13 @@ proc set_route_layers {} {
 }
 
 proc report_corners {stage} {
-    global reports
+    global reports flow_scenes
     set summary [open $reports/${stage}_summary.txt w]
-    foreach corner {slow fast} {
+    foreach scene $flow_scenes {
         foreach {check delay} {setup max hold min} {
-            set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+            set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
             set path  [lindex $paths 0]
-            set line  [format "%-5s %-6s worst slack %7.3f ns  %s to %s" $corner $check [get_property $path slack] \
+            set line  [format "%-10s %-6s worst slack %7.3f ns  %s to %s" $scene $check [get_property $path slack] \
                 [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
             puts $summary $line
             puts "$stage: $line"

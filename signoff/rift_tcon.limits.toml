@@ -32,8 +32,10 @@ rc   = "min"
 [limits]
 ir_drop_pct = 3.0
 
+# The chip's ports are the kit's bond pads on TopMetal2, which a top_layer
+# limit would count as signal nets. Signal wires are held to Metal1 to
+# Metal5 by the goals on TopMetal1 and TopMetal2 wire length below.
 [routing]
-top_layer        = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -129,3 +131,17 @@ load_ff = 10000
 [[goal]]
 figure = "bench_decode_mpixel_s"
 min    = 240
+
+# no signal or clock wire on the grid and pad-strap layers
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max    = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max    = 0
+
+# frozen outline: core 2237.76 um square, die 3024.0 um square
+[[goal]]
+figure = "die_area_um2"
+max    = 9144576

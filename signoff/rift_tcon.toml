@@ -175,10 +175,10 @@ reason = "a snapshot changes only while its domain's acknowledge differs from th
 # which the database does not hold as wires. Each rail is therefore fed on
 # the core ring opposite each of its four pads, west, east, north and south.
 [power]
-sources.VDD = [["TopMetal1",  363.12, 1638.00], ["TopMetal1", 2539.92, 1787.00],
-               ["TopMetal2", 2447.00, 2539.92], ["TopMetal2", 1091.00,  363.12]]
-sources.VSS = [["TopMetal1",  379.12, 1738.00], ["TopMetal1", 2523.92, 1703.00],
-               ["TopMetal2",  456.00, 2523.92], ["TopMetal2", 1262.00,  379.12]]
+sources.VDD = [["TopMetal1",  363.12, 1695.00], ["TopMetal1", 2660.88, 1865.00],
+               ["TopMetal2", 2561.00, 2660.88], ["TopMetal2", 1112.00,  363.12]]
+sources.VSS = [["TopMetal1",  379.12, 1802.00], ["TopMetal1", 2644.88, 1777.00],
+               ["TopMetal2",  463.00, 2644.88], ["TopMetal2", 1294.00,  379.12]]
 
 # ----------------------------------------------------------------------------
 # Decks

@@ -1,0 +1,21 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# views_sums.sh -- size and SHA-256 of the large hand-off views
+# ----------------------------------------------------------------------------
+
+set -euo pipefail
+
+views_dir=${1:-build/views}
+views=(rift_tcon.gds rift_tcon.v rift_tcon.nom.spef)
+
+printf "%-22s %12s  %s\n" view bytes sha256
+for view in "${views[@]}"; do
+    path=$views_dir/$view
+    if [[ ! -s $path ]]; then
+        echo "views_sums: $path is missing or empty" >&2
+        exit 1
+    fi
+    size=$(stat -c %s "$path")
+    sum=$(sha256sum "$path" | cut -d' ' -f1)
+    printf "%-22s %12d  %s\n" "$view" "$size" "$sum"
+done
