@@ -229,7 +229,7 @@ SIGNOFF_OUT  := build/signoff/rift_tcon
 SIGNOFF_SPEF  = $(SIGNOFF_OUT)/parasitics/$(1).spef
 
 .PHONY: signoff
-signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png views
 	failed=0; \
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed=1; \
 	for corner in slow fast; do \
@@ -244,6 +244,9 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 	CHECK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) flow/check_floorplan.tcl || failed=1; \
 	SCAN_DB=$(FLOW_DIR)/final.odb tests/scan_shift/run.sh || failed=1; \
 	tests/four_state/run.sh || failed=1; \
+	$(PYTHON_EXE) flow/check_gds_corner.py $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def flow/outline.tcl || failed=1; \
+	python3 flow/check_bond_list.py --map flow/pads.txt --rtl rtl/rift_tcon.sv --def $(FLOW_DIR)/final.def \
+	    --lef $(BONDPAD_LEF) || failed=1; \
 	exit $$failed
 
 early: placed
@@ -270,8 +273,7 @@ clean-flow:
 # ----------------------------------------------------------------------------
 
 # The views are taken from the routed database as it stands: this target
-# never rebuilds it. Every view is read back by a tool that uses it, and
-# the small text views are copied to views/ only when all read-backs pass.
+# never rebuilds it. Every view is read back by a tool that uses it.
 # The flow's extraction rules are the kit's nominal set alone, so the SPEF
 # is named nom and every corner is timed with it.
 VIEWS_DIR     ?= build/views
@@ -283,7 +285,7 @@ VIEW_LOGS      = $(VIEWS_DIR)/logs
 VIEW_RUN       = env FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS)
 VIEW_STA      := sta -no_init -no_splash -exit
 
-.PHONY: views view-sums
+.PHONY: views update-views view-sums
 
 views:
 	@for file in $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds; do \
@@ -318,11 +320,14 @@ views:
 	grep "^views:" $(VIEW_LOGS)/read.log; \
 	klayout -zz -r flow/views_gds.py -rd gds=$(VIEWS_DIR)/rift_tcon.gds -rd die=$(VIEWS_DIR)/rift_tcon.die || failed=1; \
 	exit $$failed
+	@flow/views_sums.sh $(VIEWS_DIR)
 
+# Sign-off compares the committed views with the built ones ([[rebuilt]]),
+# so they are copied into views/ only by hand, after a signed-off build.
+update-views: views
 	mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_SMALL)) views/
 	@wc -c $(addprefix views/,$(VIEW_SMALL))
-	@flow/views_sums.sh $(VIEWS_DIR)
 
 view-sums:
 	flow/views_sums.sh $(VIEWS_DIR)

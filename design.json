@@ -88,7 +88,8 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/flow.sdc"
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
     ]
   },
   "goal": {

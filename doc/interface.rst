@@ -50,9 +50,9 @@ pair is the one on the left.
 
 ``hl_valid`` and ``hl_data`` are sampled on the rising edge of ``hl_clk`` at
 the chip pin. They must be valid from 4.5 ns after one rising edge to 1.0 ns
-after the next. ``hl_credit`` changes after the rising edge of ``hl_clk`` and
-is valid at the pin from 2.5 ns after it, and it does not change before the
-edge.
+after the next. ``hl_credit`` changes after the rising edge of ``hl_clk``. It
+must be valid at the pin 2.5 ns before the next rising edge, and it does
+not change before the edge that launches it.
 
 2.2 Words and credits
 ---------------------

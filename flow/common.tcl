@@ -104,6 +104,18 @@ proc in_modes {script} {
     use_mode func
 }
 
+# repair_design judges nets in the command mode alone, and a net that is
+# constant in one mode (scan_en and test_mode in func) is left to the other,
+# so it runs once in each mode.
+proc repair_design_modes {args} {
+    global flow_modes
+    foreach mode [lreverse $flow_modes] {
+        use_mode $mode
+        repair_design {*}$args
+    }
+    use_mode func
+}
+
 # Every endpoint must be timed. check_setup reads every mode at once. The
 # pnl_clk port, the source of the forwarded clock in mode func, is judged by
 # the panel skew script.

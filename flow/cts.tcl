@@ -397,6 +397,7 @@ foreach object $kept {
 }
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+repair_design_modes -slew_margin 10 -cap_margin 10
 repair_timing -hold  -hold_margin 0.08 -max_utilization 70 -max_buffer_percent 40
 detailed_placement
 

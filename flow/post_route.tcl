@@ -106,11 +106,18 @@ puts "post-route: $sram_buffers buffers at SRAM inputs over [format %.3f $sram_l
 # buffer becomes an sg13g2_buf_8, and any other driver gets one beside it.
 # Pad pins face the board, and clock nets keep their balance: both are left
 # out.
-set_max_transition   [expr {0.85 * 2.5074}] [current_design]
-set_max_capacitance  [expr {0.85 * 0.3}] [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set text [sta::redirect_string_end]
+in_modes {
+    set_max_transition   [expr {0.85 * 2.5074}] [current_design]
+    set_max_capacitance  [expr {0.85 * 0.3}] [current_design]
+}
+set text ""
+foreach mode $flow_modes {
+    use_mode $mode
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    append text [sta::redirect_string_end] \n
+}
+use_mode func
 set weak_nets [dict create]
 foreach line [split $text \n] {
     if {![string match {*(VIOLATED)} $line]} continue
@@ -144,7 +151,7 @@ puts "post-route: [dict size $weak_nets] nets near their limits, $swapped driver
 # The routes into the SRAM channels run about twice their estimated length,
 # so the repair aims at 60% of the slew limits and 80% of the capacitance
 # limits.
-repair_design -slew_margin 40 -cap_margin 20
+repair_design_modes -slew_margin 40 -cap_margin 20
 repair_timing -hold -hold_margin 0.03 -max_utilization 70 -max_buffer_percent 5
 keep_balanced 0
 

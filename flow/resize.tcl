@@ -32,14 +32,19 @@ repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 estimate_parasitics -placement
 
 # The kit's cells allow a fanout of 8, and clocks are held to it as well.
-set_max_fanout 8 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+in_modes { set_max_fanout 8 [current_design] }
+repair_design_modes -slew_margin 10 -cap_margin 10
 
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_utilization 70
+
+# Load splitting in the setup repair can leave a high-fanout net, such as
+# scan_en (2,133 sinks on one sg13g2_buf_4, 16 ns of slew), past the design
+# rules, so they are repaired once more.
+repair_design_modes -slew_margin 10 -cap_margin 10
 
 report_worst_slack -max -digits 3
 report_tns -digits 3

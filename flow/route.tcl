@@ -48,7 +48,7 @@ proc global_route_spef {} {
 
 global_route -start_incremental
 keep_balanced 1
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_modes -slew_margin 10 -cap_margin 10
 keep_balanced 0
 update_routes
 

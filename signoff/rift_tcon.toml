@@ -168,6 +168,22 @@ from   = ["u_core.snap_blocks[*]_reg", "u_core.snap_busy[*]_reg", "u_core.snap_f
 reason = "a snapshot changes only while its domain's acknowledge differs from the request, and the ring reads it as 0 until the synchronized acknowledge matches (design specification, section 8)"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+# ----------------------------------------------------------------------------
 # Supply feed points
 # ----------------------------------------------------------------------------
 
