@@ -232,6 +232,7 @@ SIGNOFF_SPEF  = $(SIGNOFF_OUT)/parasitics/$(1).spef
 signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png views
 	failed=0; \
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed=1; \
+	$(MAKE) --no-print-directory views-spef || failed=1; \
 	for corner in slow fast; do \
 	    case $$corner in slow) spef=$(call SIGNOFF_SPEF,slow_1p08V_125C);; fast) spef=$(call SIGNOFF_SPEF,fast_1p32V_m40C);; esac; \
 	    for mode in func shift; do \
@@ -285,7 +286,7 @@ VIEW_LOGS      = $(VIEWS_DIR)/logs
 VIEW_RUN       = env FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS)
 VIEW_STA      := sta -no_init -no_splash -exit
 
-.PHONY: views update-views view-sums
+.PHONY: views views-spef update-views view-sums
 
 views:
 	@for file in $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds; do \
@@ -319,6 +320,21 @@ views:
 	$(VIEW_RUN) $(OPENROAD) flow/views_read.tcl > $(VIEW_LOGS)/read.log 2>&1 || { tail -20 $(VIEW_LOGS)/read.log; failed=1; }; \
 	grep "^views:" $(VIEW_LOGS)/read.log; \
 	klayout -zz -r flow/views_gds.py -rd gds=$(VIEWS_DIR)/rift_tcon.gds -rd die=$(VIEWS_DIR)/rift_tcon.die || failed=1; \
+	exit $$failed
+	@flow/views_sums.sh $(VIEWS_DIR)
+
+# Sign-off extracts each corner's parasitics with its own RC set. They are
+# the SPEF views of the corners, read back like the nominal one.
+views-spef:
+	failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    test -s $(call SIGNOFF_SPEF,$$corner) || { echo "views: no sign-off parasitics for $$corner"; failed=1; continue; }; \
+	    cp $(call SIGNOFF_SPEF,$$corner) $(VIEWS_DIR)/rift_tcon.$$corner.spef; \
+	    log=$(VIEW_LOGS)/timing_func_$${corner}_spef.log; \
+	    $(VIEW_RUN) VIEWS_MODE=func VIEWS_CORNER=$$corner VIEWS_RC=$$corner $(VIEW_STA) flow/views_timing.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; failed=1; }; \
+	    grep "^views:" $$log; \
+	done; \
 	exit $$failed
 	@flow/views_sums.sh $(VIEWS_DIR)
 

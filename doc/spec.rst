@@ -553,7 +553,9 @@ core is 4.969 mm2 and its side 2229.1 um, which rounds up to 74 rows of
 30.24 um. The pad ring alone needs a die of 27 x 80 um plus two pad rows and
 corners, about 2800 um, so the core is the larger of the two. The outline is
 frozen at a core of 2237.76 um square (die 3024.0 um) and never grows. The
-routed chip runs at 2116.8 um, inside it.
+chip is built on this outline. Every outline figure is set once in
+``flow/outline.tcl``, and the floorplan, SRAM plan, grid, fill and checks
+read it from there.
 
 10.2 Regions and macros
 -----------------------
@@ -564,19 +566,22 @@ with x and y from the core's lower-left corner.
 =================== ==================================== ==========================================
 Region              Place                                Contents
 =================== ==================================== ==========================================
-reserved corner     x 0 to 400, y 0 to 400               nothing: no cell, SRAM or Metal1 to Metal5
-line-above row      y 60, x 420, 866.64 and 1313.28      3 single-port SRAMs, pins facing north (MX)
+reserved corner     x 0 to 400, y 0 to 400               nothing below TopMetal1, fill included
+line-above row      y 60.48, x 420, 866.88, 1313.28     3 single-port SRAMs, pins facing north (MX)
 window band         above the line-above row             window, conflict stage, reconstruction
-west column         x 0, from y 490                      red slots 0 to 2 and green slot 0
-east column         x 1431.3, from y 490                 blue slots 0 to 2, green slots 1 and 2
+west column         x 0, from y 491.4                    red slots 0 to 2 and green slot 0
+east column         x 1551.84, from y 491.4              blue slots 0 to 2, green slots 1 and 2
 spine               between the columns                  unpacker, block setup, history, decode,
                                                          slot write pipeline
 north region        above the columns                    timing generator, north output registers,
                                                          pnl_clk forwarding
 =================== ==================================== ==========================================
 
-Each column holds two facing pairs of two-port SRAMs with a 100 um channel
-each, and the east column one more SRAM facing north. No SRAM is rotated,
+Each column holds two facing pairs of two-port SRAMs with a 120 um channel
+each, and the east column one more SRAM facing north, which ends 257 um
+below the core's north edge. The height left over goes to the two gaps
+behind the pairs (75.96 um on this outline). Corners snap to the 0.48 um
+site and the 3.78 um row. No SRAM is rotated,
 because its supply pins run upright on Metal4 and the Metal5 straps that join
 them run across. The flow finds each SRAM's colour by tracing its read data
 to the panel pads or to the slot SRAMs. The pad order is given in the pad map

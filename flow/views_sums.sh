@@ -7,6 +7,9 @@ set -euo pipefail
 
 views_dir=${1:-build/views}
 views=(rift_tcon.gds rift_tcon.v rift_tcon.nom.spef)
+for corner_spef in "$views_dir"/rift_tcon.*_*.spef; do
+    [[ -e $corner_spef ]] && views+=("$(basename "$corner_spef")")
+done
 
 printf "%-22s %12s  %s\n" view bytes sha256
 for view in "${views[@]}"; do

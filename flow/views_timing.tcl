@@ -6,7 +6,8 @@ source $::env(FLOW_SRC)/views_common.tcl
 
 set mode   $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
-set spef   $views_dir/$top.nom.spef
+set rc     [expr {[info exists ::env(VIEWS_RC)] ? $::env(VIEWS_RC) : "nom"}]
+set spef   $views_dir/$top.$rc.spef
 
 read_corner_libraries $corner
 quiet "$top.v" {
@@ -21,7 +22,7 @@ if {[llength $linked] != [llength $cells]} {
 quiet "$top.$mode.sdc" {
     read_sdc $views_dir/$top.$mode.sdc
 }
-quiet "$top.nom.spef" {
+quiet "$top.$rc.spef" {
     read_spef $spef
 }
 
