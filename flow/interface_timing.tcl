@@ -237,6 +237,12 @@ dict for {interface budget} [dict get $interfaces $mode] {
                 if {$value > $share} {
                     lappend faults [format "%s %s %.3f over %.2f" $check $part $value $share]
                 }
+            } elseif {[dict exists $shares ${part}_min]} {
+                set share [lindex [dict get $shares ${part}_min] $column]
+                append line [format "  %s %.3f/>%.2f" $part $value $share]
+                if {$value < $share} {
+                    lappend faults [format "%s %s %.3f under %.2f" $check $part $value $share]
+                }
             } else {
                 append line [format "  %s %.3f" $part $value]
             }

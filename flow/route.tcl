@@ -41,9 +41,15 @@ proc update_routes {} {
     global_route -start_incremental
 }
 
+# The estimator writes one file a scene, named after it.
 proc global_route_spef {} {
+    file delete {*}[glob -nocomplain $::flow_dir/11_global_route*.spef]
     estimate_parasitics -global_routing -spef_file $::flow_dir/11_global_route.spef
-    return $::flow_dir/11_global_route_slow.spef
+    set files [glob -nocomplain $::flow_dir/11_global_route*func_slow*.spef]
+    if {[llength $files] != 1} {
+        error "route: expected one func_slow SPEF from the global routes, found: [glob -nocomplain $::flow_dir/11_global_route*.spef]"
+    }
+    return [lindex $files 0]
 }
 
 global_route -start_incremental
