@@ -11,7 +11,7 @@ for corner_spef in "$views_dir"/rift_tcon.*_*.spef; do
     [[ -e $corner_spef ]] && views+=("$(basename "$corner_spef")")
 done
 
-printf "%-22s %12s  %s\n" view bytes sha256
+printf "%-32s %12s  %s\n" view bytes sha256
 for view in "${views[@]}"; do
     path=$views_dir/$view
     if [[ ! -s $path ]]; then
@@ -20,5 +20,5 @@ for view in "${views[@]}"; do
     fi
     size=$(stat -c %s "$path")
     sum=$(sha256sum "$path" | cut -d' ' -f1)
-    printf "%-22s %12d  %s\n" "$view" "$size" "$sum"
+    printf "%-32s %12d  %s\n" "$view" "$size" "$sum"
 done
