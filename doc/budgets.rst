@@ -28,7 +28,10 @@ the shares that the sheets give them. The sample is timed with the project's
 own constraint files. Each figure names its run and its key in that run, for
 example ``func-slow link_in.setup.data_pad``.
 
-The following table lists the runs. Appendix A gives the commands.
+The following table lists the runs. Appendix A gives the commands. The
+shares of sections 2 to 6 were set before the clock trees were built.
+Section 7 gives the shares re-derived from the trees as built, which
+``flow/interface_timing.tcl`` holds the chip to.
 
 =========== ====== ====== ==============================================================
 Run         Mode   Corner Liberty of the kit
@@ -386,6 +389,80 @@ directly over 0.156 pF of wire, so its output slew is 0.80 ns and the gate
 takes 0.657 ns. The forwarding gate needs the pad driver and placement of
 section 4.3 before the tree is built, or the tree spread will take the lead
 over the limit.
+
+7 Shares of the built chip
+==========================
+
+The clock insertion of every interface grew with the balanced trees, to
+between 1.4 and 4.9 ns at the slow corner, so the shares were re-derived
+from the trees as built. Each share is the figure measured on the chip,
+rounded up with a small allowance. A share named "at least" is a floor on
+the hold delay that the core route of an input must keep. The margin is the
+interface's slack once every part has grown to its share, and it must stay
+at zero or above. ``flow/interface_timing.tcl`` fails an interface where a
+part is over its share, under its floor or the margin is negative.
+
+The figures below come from ``flow/interface_timing.tcl`` on sign-off's
+extracted parasitics of the signed-off build of commit ecab7d4 (run record
+"Closure pass on the frozen outline"). The following table gives the shares
+and measured figures at the slow corner, in ns.
+
+============ ======= =================================== =================================== ========
+Interface    Check   Shares (measured)                   Slack                               Margin
+============ ======= =================================== =================================== ========
+link_in      setup   pad 1.05 (0.790), route 1.50        4.076                               3.498
+                     (1.329), flop 0.50 (0.353)
+link_in      hold    insertion 1.85 (1.677), route at    0.639                               0.379
+                     least 1.00 (1.087)
+link_credit  setup   insertion 1.65 (1.559), flop 0.40   0.354                               0.053
+                     (0.343), route 0.25 (0.170), pad
+                     4.55 (4.477)
+panel        setup   insertion 3.25 (3.101), flop 0.70   0.580                               0.251
+                     (0.665), route 0.35 (0.316), pad
+                     4.60 (4.489)
+ring_in      hold    insertion 3.25 (3.123), route at    0.341                               0.129
+                     least 0.85 (0.935)
+ring_out     setup   insertion 2.20 (2.014), flop 1.00   44.690                              38.501
+                     (0.336), route 5.00 (0.178), pad
+                     5.00 (4.483)
+shift_in     hold    insertion 4.40 (4.208), route at    2.256                               1.979
+                     least 0.85 (0.935)
+shift_out    setup   insertion 4.40 (4.240), flop 1.50   18.780                              7.590
+                     (0.664), route 10.0 (0.315), pad
+                     5.00 (4.491)
+============ ======= =================================== =================================== ========
+
+The following table gives the same at the fast corner.
+
+============ ======= =================================== =================================== ========
+Interface    Check   Shares (measured)                   Slack                               Margin
+============ ======= =================================== =================================== ========
+link_in      hold    insertion 0.80 (0.710), route at    0.822                               0.664
+                     least 0.40 (0.469)
+link_credit  setup   insertion 0.75 (0.664), flop 0.20   4.287                               3.828
+                     (0.145), route 0.30 (0.071), pad
+                     2.00 (1.911)
+panel        setup   insertion 1.50 (1.387), flop 0.28   0.749                               0.499
+                     (0.249), route 0.14 (0.118), pad
+                     2.00 (1.916)
+ring_in      hold    insertion 1.45 (1.317), route at    1.180                               0.982
+                     least 0.30 (0.365)
+ring_out     setup   insertion 0.95 (0.852), flop 0.50   48.900                              45.732
+                     (0.143), route 2.50 (0.074), pad
+                     2.20 (1.913)
+shift_in     hold    insertion 2.00 (1.842), route at    3.655                               3.432
+                     least 0.30 (0.365)
+shift_out    setup   insertion 2.10 (1.929), flop 0.70   24.460                              18.671
+                     (0.249), route 5.00 (0.117), pad
+                     2.20 (1.916)
+============ ======= =================================== =================================== ========
+
+Every interface passes at both corners. The credit output binds, with
+0.053 ns of margin at the slow corner, and its slack is 0.354 ns. The
+setup checks of the link and ring inputs keep their shares of sections 2
+and 5 and leave over 3 ns. The panel skew of section 4.2 is judged apart,
+by ``flow/panel_skew.tcl``, and it is over its limit at the slow corner on
+this build (lag 1.240 ns, lead 0.937 ns).
 
 Appendix A Commands
 ===================

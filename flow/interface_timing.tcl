@@ -18,31 +18,33 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 
 # Shares of the budget sheet in ns, slow corner then fast corner. A setup
 # share bounds that part of the worst setup path; the hold share bounds the
-# capture clock insertion (clock pad and tree) of the worst hold path.
+# capture clock insertion (clock pad and tree) of the worst hold path. A
+# share named with _min is a floor, such as the hold delay that the core
+# route of an input must keep.
 set interfaces {
     func {
         link_in     {ports {hl_data[*] hl_valid} side input
                      setup {pad {1.05 0.45} route {1.50 0.70} flop {0.50 0.20}}
-                     hold  {insertion {0.90 0.60}}}
+                     hold  {insertion {1.85 0.80} route_min {1.00 0.40}}}
         link_credit {ports {hl_credit} side output
-                     setup {insertion {1.10 0.50} flop {0.45 0.20} route {0.60 0.30} pad {4.60 2.00}}
+                     setup {insertion {1.65 0.75} flop {0.40 0.20} route {0.25 0.30} pad {4.55 2.00}}
                      hold  {}}
         panel       {ports {pnl_data[*] pnl_hs pnl_vs pnl_de} side output
-                     setup {insertion {1.60 0.70} flop {0.45 0.20} route {0.25 0.12} pad {4.60 2.00}}
+                     setup {insertion {3.25 1.50} flop {0.70 0.28} route {0.35 0.14} pad {4.60 2.00}}
                      hold  {}}
         ring_in     {ports {rr_din} side input
                      setup {pad {1.05 0.45} route {20.0 10.0} flop {0.60 0.30}}
-                     hold  {insertion {1.50 0.80}}}
+                     hold  {insertion {3.25 1.45} route_min {0.85 0.30}}}
         ring_out    {ports {rr_dout} side output
-                     setup {insertion {1.50 0.80} flop {1.00 0.50} route {5.00 2.50} pad {5.00 2.20}}
+                     setup {insertion {2.20 0.95} flop {1.00 0.50} route {5.00 2.50} pad {5.00 2.20}}
                      hold  {}}
     }
     shift {
         shift_in    {ports {hl_valid hl_data[*] rr_din scan_en scan_in[*]} side input
                      setup {pad {1.05 0.45} route {6.00 3.00} flop {0.60 0.30}}
-                     hold  {insertion {4.00 2.00}}}
+                     hold  {insertion {4.40 2.00} route_min {0.85 0.30}}}
         shift_out   {ports {hl_credit pnl_data[*] pnl_hs pnl_vs pnl_de rr_dout scan_out[*]} side output
-                     setup {insertion {4.00 2.00} flop {1.50 0.70} route {10.0 5.00} pad {5.00 2.20}}
+                     setup {insertion {4.40 2.10} flop {1.50 0.70} route {10.0 5.00} pad {5.00 2.20}}
                      hold  {}}
     }
 }
@@ -228,6 +230,7 @@ dict for {interface budget} [dict get $interfaces $mode] {
         puts [format "%-12s %-5s slack %8.3f  %s -> %s" $interface $check \
             [dict get $path slack] [dict get $path startpoint] [dict get $path endpoint]]
         set line [format "%-12s %-5s split" "" ""]
+        set growth 0.0
         foreach part {insertion flop route pad} {
             set value [dict get $path $part]
             set shares [dict get $budget $check]
@@ -237,17 +240,27 @@ dict for {interface budget} [dict get $interfaces $mode] {
                 if {$value > $share} {
                     lappend faults [format "%s %s %.3f over %.2f" $check $part $value $share]
                 }
+                set growth [expr {$growth + max(0.0, $share - $value)}]
             } elseif {[dict exists $shares ${part}_min]} {
                 set share [lindex [dict get $shares ${part}_min] $column]
                 append line [format "  %s %.3f/>%.2f" $part $value $share]
                 if {$value < $share} {
                     lappend faults [format "%s %s %.3f under %.2f" $check $part $value $share]
                 }
+                set growth [expr {$growth + max(0.0, $value - $share)}]
             } else {
                 append line [format "  %s %.3f" $part $value]
             }
         }
         puts $line
+
+        # Margin: the slack that is left once every part has grown to its
+        # share, which the sheet's shares must keep at zero or above.
+        set margin [expr {[dict get $path slack] - $growth}]
+        puts [format "%-12s %-5s margin %.3f with every share used" "" "" $margin]
+        if {$margin < 0.0} {
+            lappend faults [format "%s margin %.3f with every share used" $check $margin]
+        }
         if {[dict get $path slack] < 0.0} {
             lappend faults "$check slack [format %.3f [dict get $path slack]]"
         }
