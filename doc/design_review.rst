@@ -68,9 +68,11 @@ test or run that covers it. The run names refer to the top-level testbench
        the whole unshared tree.
      - ``flow/panel_skew.tcl`` on the routed chip with sign-off's
        parasitics at the slow and fast corners, rising and falling data
-       apart (run record "Panel skew group on routes and a post-route
-       repair"). The group is balanced on global routes to 0.138 ns and
-       spreads to 0.217 ns once routed, over its 150 ps (open)
+       apart (run record "Closure pass on the frozen outline"). The
+       post-route stage balances the group again on extracted routes, and
+       it holds 0.119 ns routed, inside its 150 ps (closed). The skew limit
+       itself is missed at the slow corner on the frozen outline (lag
+       1.240 ns), from one panel register's slow drive (open, listed)
    * - R4
      - A shadow write after ``COMMIT`` is taken at the frame start although
        never committed, and core and panel can apply one commit on different

@@ -59,3 +59,32 @@ the stage database.
   setup repair stalled on the shift paths into the scan enables. It now runs
   once in each mode. In a trial on the placed database this buffered 49
   nets with 1,502 buffers and took that net from 2,133 sinks to 3.
+- The route stage stopped at the centring of the forwarding path, because
+  the estimator now names its SPEF files after the scene
+  (``11_global_route_func_slow.spef``). The file is found by the scene's
+  name, and the stage fails unless exactly one matches.
+
+3 Checks seen to fail
+=====================
+
+The new checks of this run were each run once on a bad input.
+
+- The floorplan check on the grid database with the supply feed points of
+  the earlier outline failed with 18 lines, such as ``supply pad
+  u_pad_vdd_east (VDD, east) has no feed point`` and ``feed point VDD
+  TopMetal1 (2539.92, 1787.00) lies on no TopMetal1 ring shape of VDD``. It
+  passed with the points that it printed for the new pads.
+- ``flow/interface_timing.tcl`` with the credit output's insertion share
+  raised to 2.00 ns failed with ``link_credit FAIL setup margin -0.297 with
+  every share used`` (exit 1). With the shares set before the trees were
+  built it failed every functional interface on an insertion share.
+- The GDS corner check, the bond list check and the views' read-backs were
+  each seen to fail on a bad input (a Metal3 box in the corner, two package
+  pins swapped, a truncated LEF and a renamed top cell).
+
+4 What was not done
+===================
+
+The flow was brought up on the clock tree stage's database by short
+sessions, not by whole runs. Setup repair over all four scenes also sees
+mode ``shift``, but with 9 ns of slack there it drove no repair.

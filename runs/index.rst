@@ -19,8 +19,14 @@ first_route       routed      work. copy   +0.131    n/a      -0.005   0        
 balanced_route    routed      5e1e273      +0.216    0.000    -0.013   0         0          2.582 mm2 with SRAMs
 eco_attempt       post-route  not commit.  n/a       n/a      +0.021   n/a       failed     repair done, reroute failed
 post_route        post-route  f3da3fd      +0.087    0.000    +0.038   0         0          40,828 / 1.002 mm2 cells
+frozen_outline    sign-off    ecab7d4      -0.061    -0.118   +0.047   0         0          41,939 / 1.018 mm2 cells
 ================= =========== ============ ========= ======== ======== ========= ========== =======================
 
 The hold figure of eco_attempt was read before rerouting, and that run left
 no database. The figures of post_route are sign-off's, at the slow corner
 for setup and the fast corner for hold.
+
+The run frozen_outline is the first on the frozen outline, with both modes
+in the flow (run records "Frozen outline and both sign-off modes" and
+"Closure pass on the frozen outline"). Its figures are sign-off's, and its
+DRC count covers the main rules and density.
