@@ -26,18 +26,21 @@ proc read_kit_lefs {} {
 }
 
 # The slow corner sets the clock and the fast one the hold repair. The
-# SRAMs are characterised at -55 C for the fast corner. Liberty comes from
-# the kit itself, as sign-off reads it; the flow platform's copies are older.
+# SRAMs are characterised at -55 C for the fast corner. Pad cells and SRAMs
+# come from the kit. The standard cells' Liberty is the flow platform's
+# (revision 0.1.3), which sign-off's timing reads; the kit's own (0.1.4)
+# read 0.17 ns slower on the unpacker's worst path, so with it the flow
+# repaired against other delays than sign-off judges.
 proc kit_libraries {corner} {
-    global kit_dir sram_dir sram_cells
+    global kit_dir sram_dir sram_cells platform
     if {$corner eq "slow"} {
-        set files [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        set files [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
         foreach macro $sram_cells {
             lappend files $sram_dir/lib/${macro}_slow_1p08V_125C.lib
         }
     } else {
-        set files [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        set files [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
         foreach macro $sram_cells {
             lappend files $sram_dir/lib/${macro}_fast_1p32V_m55C.lib
@@ -147,7 +150,88 @@ proc load_stage {stage} {
         }
     }
     use_mode func
-    source $platform/setRC.tcl
+    set_scene_rc
+}
+
+# ----------------------------------------------------------------------------
+# RC corners
+# ----------------------------------------------------------------------------
+
+# Sign-off's extracted parasitics carry every capacitance times 1.12 at the
+# slow corner (RC corner max) and times 0.88 at the fast one (min), and the
+# resistance as extracted: the C_UNIT of its SPEF files. The flow takes the
+# same factors, in its route estimates (the platform's layer values, scaled
+# for each scene) and in its own extraction (a copy for each corner with
+# that C_UNIT). Without them, the flow read the unpacker's worst path
+# 0.35 ns faster than sign-off on the same routes.
+set rc_cap_factor {slow 1.12 fast 0.88}
+
+proc scene_corner {scene} {
+    return [lindex [split $scene _] end]
+}
+
+proc set_scene_rc {} {
+    global platform flow_scenes rc_cap_factor
+    set stream [open $platform/setRC.tcl]
+    set lines [split [read $stream] \n]
+    close $stream
+    foreach scene $flow_scenes {
+        set factor [dict get $rc_cap_factor [scene_corner $scene]]
+        foreach line $lines {
+            set line [string trim $line]
+            if {$line eq "" || [string match #* $line]} continue
+            if {![regexp {^(set_layer_rc|set_wire_rc)(\s+\S+)+$} $line]} {
+                error "set_scene_rc: unparsed line in setRC.tcl: $line"
+            }
+            set words [regexp -all -inline {\S+} $line]
+            set at [lsearch -exact $words -capacitance]
+            if {$at >= 0} {
+                incr at
+                lset words $at [expr {[lindex $words $at] * $factor}]
+            }
+            {*}$words -corner $scene
+        }
+    }
+}
+
+# A copy of an extracted SPEF file for each corner, with sign-off's factor
+# in its C_UNIT line.
+proc corner_spef {spef corner} {
+    global rc_cap_factor
+    set copy [file rootname $spef]_$corner.spef
+    if {[file exists $copy] && [file mtime $copy] >= [file mtime $spef]} {
+        return $copy
+    }
+    set factor [dict get $rc_cap_factor $corner]
+    set in  [open $spef]
+    set out [open $copy w]
+    set found 0
+    while {[gets $in line] >= 0} {
+        if {!$found && $line eq "*C_UNIT 1 PF"} {
+            set line "*C_UNIT $factor PF"
+            set found 1
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {!$found} {
+        error "corner_spef: $spef has no line '*C_UNIT 1 PF'"
+    }
+    return $copy
+}
+
+# Reads an extracted SPEF file into every scene, each with its corner's
+# copy.
+proc read_extracted {spef} {
+    global flow_scenes
+    set copies [dict create]
+    foreach corner {slow fast} {
+        dict set copies $corner [corner_spef $spef $corner]
+    }
+    foreach scene $flow_scenes {
+        read_spef -corner $scene [dict get $copies [scene_corner $scene]]
+    }
 }
 
 proc save_stage {stage} {

@@ -33,13 +33,17 @@ foreach pad [$block getInsts] {
     puts "cts: [[$driver getInst] getName] drives [$pad getName] through an sg13g2_buf_8"
 }
 
-# Each pad driver is moved to the core edge point nearest its pad, so that
-# the wires into the pads are as short and as alike as the SRAMs allow. The
-# legalizer then takes each to the nearest free site.
+# Each other pad driver is moved to the core edge point nearest its pad, so
+# that the wire into the pad is as short as the SRAMs allow. The legalizer
+# then takes each to the nearest free site. The panel pads' drivers stay
+# beside their registers, where the resize stage put them: in front of an
+# SRAM the nearest free site can lie 250 um from the register, and the
+# register's clock-to-output on that wire then sets the panel skew window.
 set core [$block getCoreArea]
 set moved 0
 foreach pad [$block getInsts] {
     if {[master_of $pad] ne "sg13g2_IOPadOut16mA"} continue
+    if {[regexp {^u_pad_pnl_(data_[0-9]+|hs|vs|de)\.u_cell$} [$pad getName]]} continue
     set driver [[driver_of [[$pad findITerm c2p] getNet]] getInst]
     if {![string match sg13g2_buf_* [master_of $driver]]} continue
     lassign [[$pad findITerm c2p] getAvgXY] found x y

@@ -63,8 +63,14 @@ set libraries [dict create \
           sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
           sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
           sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib}]
+# The standard cells' Liberty is the flow platform's, which sign-off's
+# timing reads; pad cells and SRAMs come from the kit.
 foreach library [dict get $libraries $corner] {
-    read_liberty $kit/$library
+    if {[string match sg13g2_stdcell/* $library]} {
+        read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/[file tail $library]
+    } else {
+        read_liberty $kit/$library
+    }
 }
 
 read_db $database

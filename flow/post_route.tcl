@@ -35,12 +35,12 @@ proc extract_routed {name} {
     global flow_dir
     exec env EXTRACT_DB=$flow_dir/$name.odb EXTRACT_SPEF=$flow_dir/$name.spef \
         openroad -no_init -no_splash -exit $::env(FLOW_SRC)/extract.tcl >@ stdout 2>@ stderr
-    read_spef $flow_dir/$name.spef
+    read_extracted $flow_dir/$name.spef
 }
 
 extract_routed 11_route
 report_corners 11_route
-lassign [panel_window $flow_dir/11_route.spef] lag lead
+lassign [panel_window [corner_spef $flow_dir/11_route.spef slow]] lag lead
 set short [expr {($lag - $lead) / 2.0}]
 puts [format "post-route: routed panel data lag %.3f ns, lead %.3f ns" $lag $lead]
 
@@ -67,7 +67,7 @@ foreach net [$block getNets] {
 # extracted values are read again over it. Nets that the repair changes are
 # then estimated from placement.
 estimate_parasitics -placement
-read_spef $flow_dir/11_route.spef
+read_extracted $flow_dir/11_route.spef
 
 keep_balanced 1
 
@@ -99,6 +99,26 @@ dict for {net pins} $sram_nets {
     incr sram_buffers
 }
 puts "post-route: $sram_buffers buffers at SRAM inputs over [format %.3f $sram_limit] ns"
+
+# The SRAM read pins allow 64 fF, and repair_design leaves nets that an
+# SRAM drives as they are: two read pins of slot SRAMs were at 68.26 and
+# 65.53 fF in sign-off. Each read net over half the limit at the slow
+# corner gets an sg13g2_buf_4 at the pin, which takes the rest of the net.
+set sram_cap_limit [expr {0.5 * 0.064e-12}]
+set sram_outputs 0
+set slow_scene [sta::find_scene func_slow]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [get_nets -of_objects [get_pins [pin_name $iterm]]]
+        if {[sta::Net_capacitance $net $slow_scene max] <= $sram_cap_limit} continue
+        insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_4 -location [location_of $iterm] \
+            -buffer_name sram_output_$sram_outputs -net_name sram_output_net_$sram_outputs
+        incr sram_outputs
+    }
+}
+puts "post-route: $sram_outputs buffers at SRAM read pins over [format %.1f [expr {$sram_cap_limit * 1e15}]] fF"
 
 # The same holds for the other nets. With the design's slew and capacitance
 # limits at 85% of the Liberty defaults for the rest of this session, each
@@ -152,6 +172,11 @@ puts "post-route: [dict size $weak_nets] nets near their limits, $swapped driver
 # so the repair aims at 60% of the slew limits and 80% of the capacitance
 # limits.
 repair_design_modes -slew_margin 40 -cap_margin 20
+
+# Setup is repaired on the extracted routes to a margin of 0.15 ns before
+# hold is: the route stage's repair works on global-route estimates, and
+# sign-off read the unpacker's worst path at -0.061 ns after it.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.03 -max_utilization 70 -max_buffer_percent 5
 keep_balanced 0
 
@@ -162,10 +187,10 @@ keep_balanced 0
 # the balance adds are estimated from placement until they are routed.
 proc refresh_extracted {} {
     estimate_parasitics -placement
-    read_spef $::flow_dir/11_route.spef
+    read_extracted $::flow_dir/11_route.spef
 }
 balance_panel post-route refresh_extracted
-lassign [panel_window $flow_dir/11_route.spef] lag lead
+lassign [panel_window [corner_spef $flow_dir/11_route.spef slow]] lag lead
 set short [expr {($lag - $lead) / 2.0}]
 puts [format "post-route: balanced panel data lag %.3f ns, lead %.3f ns" $lag $lead]
 
@@ -248,7 +273,7 @@ write_def $flow_dir/final.def
 
 extract_routed final
 report_corners 11_post_route
-lassign [panel_window $flow_dir/final.spef] lag lead
+lassign [panel_window [corner_spef $flow_dir/final.spef slow]] lag lead
 lassign [report_panel_group $reports/11_post_route_skew_group.txt $lag $lead] spread offset
 puts [format "11_post_route: panel data lag %.3f ns, lead %.3f ns, spread %.3f ns, forwarding gate offset %.3f ns" \
     $lag $lead $spread $offset]
