@@ -43,6 +43,7 @@ $(eval $(call content_stamp,9_detail_place,flow/detail_place.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,10_cts,flow/cts.tcl flow/clock_tools.tcl flow/panel_skew.tcl constraints/func.sdc $(STAGE_DEPS)))
 $(eval $(call content_stamp,11_route,flow/route.tcl flow/route_tools.tcl flow/clock_tools.tcl flow/panel_skew.tcl constraints/func.sdc $(STAGE_DEPS)))
 $(eval $(call content_stamp,11_post_route,flow/post_route.tcl flow/extract.tcl flow/route_tools.tcl flow/clock_tools.tcl flow/panel_skew.tcl constraints/func.sdc $(STAGE_DEPS)))
+$(eval $(call content_stamp,11_eco,flow/eco.tcl flow/extract.tcl flow/route_tools.tcl flow/clock_tools.tcl flow/panel_skew.tcl constraints/func.sdc $(STAGE_DEPS)))
 $(eval $(call content_stamp,12_gds,flow/gds.py flow/fill.py flow/check_gds_corner.py flow/outline.tcl))
 $(eval $(call content_stamp,placed,flow/report_timing.tcl constraints/func.sdc constraints/shift.sdc $(STAGE_DEPS)))
 $(eval $(call content_stamp,check_floorplan,flow/check_floorplan.tcl flow/outline.tcl))
@@ -54,7 +55,7 @@ FORCE:
 # Flow stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth scan floorplan macros grid place chains resize detail cts route post-route gds image placed check-floorplan flow-ci clean-flow
+.PHONY: synth scan floorplan macros grid place chains resize detail cts route post-route eco gds image placed check-floorplan flow-ci clean-flow
 
 synth:     $(FLOW_DIR)/1_synth.v
 scan:      $(FLOW_DIR)/2_scan.odb
@@ -67,7 +68,8 @@ resize:    $(FLOW_DIR)/8_resize.odb
 detail:    $(FLOW_DIR)/9_detail_place.odb
 cts:       $(FLOW_DIR)/10_cts.odb
 route:     $(FLOW_DIR)/11_route.odb
-post-route: $(FLOW_DIR)/final.odb
+post-route: $(FLOW_DIR)/11_post_route.odb
+eco:       $(FLOW_DIR)/final.odb
 gds:       $(FLOW_DIR)/final.gds
 image:     $(FLOW_DIR)/final.png
 
@@ -108,11 +110,16 @@ $(FLOW_DIR)/11_route.odb: $(STAMP_DIR)/11_route.sum $(FLOW_DIR)/10_cts.odb
 	$(OPENROAD) flow/route.tcl > $(FLOW_DIR)/logs/11_route.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/11_route.log; exit 1)
 	@grep "^11_route: " $(FLOW_DIR)/logs/11_route.log
 
-# The post-route stage writes final.odb, its DEF and an extracted SPEF of
-# the flow's own.
-$(FLOW_DIR)/final.odb: $(STAMP_DIR)/11_post_route.sum $(FLOW_DIR)/11_route.odb
+$(FLOW_DIR)/11_post_route.odb: $(STAMP_DIR)/11_post_route.sum $(FLOW_DIR)/11_route.odb
 	$(OPENROAD) flow/post_route.tcl > $(FLOW_DIR)/logs/11_post_route.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/11_post_route.log; exit 1)
 	@grep "^11_post_route: " $(FLOW_DIR)/logs/11_post_route.log
+
+# The ECO stage repairs what the post-route reroute left on the routed
+# database, and writes final.odb, its DEF and an extracted SPEF of the
+# flow's own.
+$(FLOW_DIR)/final.odb: $(STAMP_DIR)/11_eco.sum $(FLOW_DIR)/11_post_route.odb
+	$(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/11_eco.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/11_eco.log; exit 1)
+	@grep "^eco: \|^11_eco: " $(FLOW_DIR)/logs/11_eco.log
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
 

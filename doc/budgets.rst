@@ -30,7 +30,7 @@ example ``func-slow link_in.setup.data_pad``.
 
 The following table lists the runs. Appendix A gives the commands. The
 shares of sections 2 to 6 were set before the clock trees were built.
-Section 7 gives the shares re-derived from the trees as built, which
+Section 9 gives the shares re-derived from the trees as built, which
 ``flow/interface_timing.tcl`` holds the chip to.
 
 =========== ====== ====== ==============================================================
@@ -390,7 +390,7 @@ takes 0.657 ns. The forwarding gate needs the pad driver and placement of
 section 4.3 before the tree is built, or the tree spread will take the lead
 over the limit.
 
-7 Shares of the built chip
+9 Shares of the built chip
 ==========================
 
 The clock insertion of every interface grew with the balanced trees, to

@@ -264,16 +264,15 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-write_db $flow_dir/final.odb
-write_def $flow_dir/final.def
+write_db $flow_dir/11_post_route.odb
 
 # ----------------------------------------------------------------------------
 # Routed timing
 # ----------------------------------------------------------------------------
 
-extract_routed final
+extract_routed 11_post_route
 report_corners 11_post_route
-lassign [panel_window [corner_spef $flow_dir/final.spef slow]] lag lead
+lassign [panel_window [corner_spef $flow_dir/11_post_route.spef slow]] lag lead
 lassign [report_panel_group $reports/11_post_route_skew_group.txt $lag $lead] spread offset
 puts [format "11_post_route: panel data lag %.3f ns, lead %.3f ns, spread %.3f ns, forwarding gate offset %.3f ns" \
     $lag $lead $spread $offset]

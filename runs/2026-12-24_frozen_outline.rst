@@ -108,7 +108,7 @@ misses.
 ================
 
 On sign-off's parasitics every interface met its re-derived shares at both
-corners in both modes (budget sheets, section 7). The panel skew failed at
+corners in both modes (budget sheets, section 9). The panel skew failed at
 the slow corner (lag 1.240 ns, lead 0.937 ns) and passed at the fast corner
 (0.779 and 0.364 ns). The floorplan check, the scan shift (4,200 and 4,199
 flops), the four-state simulation, the GDS corner check (only TopMetal1,

@@ -1,0 +1,209 @@
+# ----------------------------------------------------------------------------
+# eco.tcl -- hold repair on the routed database, as a last stage
+# ----------------------------------------------------------------------------
+
+# The post-route stage repairs on extracted routes and then routes the
+# changed nets again, whose new wires it could only estimate. On the first
+# run with sign-off's RC factors (commit 5692f63) that left fast-corner hold
+# at -0.023 ns at an SRAM byte-mask pin, and four SRAM address pins over
+# their slew limit. This stage extracts the routed database again, buffers
+# slow SRAM inputs, repairs hold (and setup, if any path misses) with a
+# margin, and routes only the nets that it changed. Its rounds stop when
+# every scene meets setup and hold on the extracted routes and no SRAM input
+# is over 90% of its slew limit, or after three.
+
+source $::env(FLOW_SRC)/common.tcl
+
+load_stage 11_post_route
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set ::clock_tree_built 1
+in_modes { set_propagated_clock [all_clocks] }
+
+# The panel outputs are judged by the project's skew script, as in the
+# route stages.
+in_modes { set_false_path -to [get_ports {pnl_data[*] pnl_hs pnl_vs pnl_de}] }
+
+source $::env(FLOW_SRC)/clock_tools.tcl
+source $::env(FLOW_SRC)/route_tools.tcl
+set_route_layers
+
+# Extraction runs in a session of its own on the database as written (see
+# the post-route stage: DRT-1010 otherwise).
+proc extract_written {name} {
+    global flow_dir
+    write_db $flow_dir/$name.odb
+    exec env EXTRACT_DB=$flow_dir/$name.odb EXTRACT_SPEF=$flow_dir/$name.spef \
+        openroad -no_init -no_splash -exit $::env(FLOW_SRC)/extract.tcl >@ stdout 2>@ stderr
+    # A placement estimate first, so that nets which a repair changes are
+    # estimated from placement, and no stale net stops the repair (EST-0104).
+    estimate_parasitics -placement
+    read_extracted $flow_dir/$name.spef
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+
+# The worst setup and hold slack over the four scenes.
+proc worst_slacks {} {
+    global flow_scenes
+    set setup 1e9
+    set hold  1e9
+    foreach scene $flow_scenes {
+        foreach {delay name} {max setup min hold} {
+            set path  [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+            set slack [get_property $path slack]
+            set $name [expr {min([set $name], $slack)}]
+        }
+    }
+    return [list $setup $hold]
+}
+
+# SRAM input pins over 90% of the slow corner's slew limit of 0.595 ns,
+# grouped by net and SRAM. The post-route stage gives each such net one
+# buffer at the mean of its flagged pins, which for an address bit shared by
+# the four SRAMs of a column lies up to 500 um from each of them: B_ADDR[3]
+# of the east column read 0.746 ns after it.
+set sram_limit [expr {0.9 * 0.5952}]
+proc slow_sram_inputs {} {
+    global block sram_limit
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins [pin_name $iterm]]
+            if {[llength [get_property $pin clocks]]} continue
+            if {[get_property $pin slew_max] > $sram_limit} {
+                dict lappend groups [list [[$iterm getNet] getName] [$inst getName]] [pin_name $iterm]
+            }
+        }
+    }
+    return $groups
+}
+
+extract_written 11_eco_0
+report_corners 11_eco_start
+lassign [worst_slacks] setup hold
+set slow_srams [slow_sram_inputs]
+puts [format "eco: start, worst setup %.3f ns, worst hold %.3f ns, %d SRAM input groups over %.3f ns" \
+    $setup $hold [dict size $slow_srams] $sram_limit]
+
+set round 0
+set sram_buffers 0
+while {($setup < 0 || $hold < 0 || [dict size $slow_srams]) && $round < 3} {
+    incr round
+    set before_insts [dict create]
+    foreach inst [$block getInsts] {
+        dict set before_insts [$inst getName] [list [master_of $inst] {*}[$inst getLocation]]
+    }
+    set before_nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set before_nets [$net getName] [net_pins $net]
+    }
+
+    # Fill cells go while cells move, and come back after. Removing them
+    # leaves the estimator inconsistent (EST-0104), so the placement estimate
+    # and the extracted routes are read again after.
+    remove_fillers
+    estimate_parasitics -placement
+    read_extracted $flow_dir/11_eco_[expr {$round - 1}].spef
+
+    # One sg13g2_buf_8 beside each SRAM's slow pins of a net.
+    dict for {key pins} $slow_srams {
+        set points [lmap pin $pins {location_of [find_iterm $pin]}]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        insert_buffer -net [lindex $key 0] -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+            -buffer_name eco_sram_input_$sram_buffers -net_name eco_sram_input_net_$sram_buffers
+        incr sram_buffers
+    }
+
+    keep_balanced 1
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin 0.05 -max_utilization 70
+    }
+    # A margin of 0.06 ns covers the difference between the estimate of a
+    # new net and its route (0.053 ns in the post-route stage).
+    repair_timing -hold -hold_margin 0.06 -max_utilization 70 -max_buffer_percent 2
+    keep_balanced 0
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_insts $name]} continue
+        if {[lindex [dict get $before_insts $name] 0] ne [master_of $inst]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set new_cells 0
+    set changed_cells 0
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now  [list [master_of $inst] {*}[$inst getLocation]]
+        if {![dict exists $before_insts $name]} {
+            incr new_cells
+        } elseif {[dict get $before_insts $name] ne $now} {
+            incr changed_cells
+        } else {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+            dict set touched $name 1
+        }
+    }
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: round $round, $new_cells new cells, $changed_cells resized or moved, [dict size $touched] nets routed again"
+
+    global_route -congestion_iterations 50 -congestion_report_file $reports/11_eco_congestion.rpt
+    route_detailed 11_eco
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+
+    extract_written 11_eco_$round
+    lassign [worst_slacks] setup hold
+    set slow_srams [slow_sram_inputs]
+    puts [format "eco: round %d, %d SRAM input buffers in all, worst setup %.3f ns, worst hold %.3f ns, %d SRAM input groups over %.3f ns" \
+        $round $sram_buffers $setup $hold [dict size $slow_srams] $sram_limit]
+}
+
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+file copy -force $flow_dir/11_eco_$round.spef $flow_dir/final.spef
+file delete {*}[glob -nocomplain $flow_dir/11_eco_*.odb]
+
+report_corners 11_eco
+lassign [panel_window [corner_spef $flow_dir/final.spef slow]] lag lead
+lassign [report_panel_group $reports/11_eco_skew_group.txt $lag $lead] spread offset
+puts [format "11_eco: %d rounds, panel data lag %.3f ns, lead %.3f ns, spread %.3f ns, forwarding gate offset %.3f ns" \
+    $round $lag $lead $spread $offset]
+report_design_area
