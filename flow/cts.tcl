@@ -370,6 +370,80 @@ foreach {name offset} $early {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Test clock entries
+# ----------------------------------------------------------------------------
+
+# In mode shift each functional tree takes core_clk through its test mux,
+# whose test input the tree builder hangs on a core_clk leaf buffer. On
+# commit 5692f63 the pixel tree's test input so came 1.0 ns later than the
+# pixel tree needs, and every pixel-domain register arrived in mode shift
+# about 1.0 ns after the mean of all registers at this stage, and 1.79 ns
+# after it at sign-off, against the 1.2 ns (3% of 40 ns) of sign-off's port
+# skew check. A test input that comes more than 0.25 ns late is therefore
+# fed again from the core_clk tree net whose arrival best fits, through an
+# sg13g2_buf_8 beside the mux. The goal puts the tree's registers at the
+# core_clk mean: the tree's depth below the mux and the mux's own delay are
+# read on the functional path. Mode func does not see the change, since its
+# case analysis blocks the test input.
+set entry_allowance 0.20
+set test_entries 0
+foreach {clock mux} {
+    pix_clk u_core.u_clk_rst.u_pix_clk_mux.u_cell
+    hl_clk  u_core.u_clk_rst.u_hl_clk_mux.u_cell
+    rr_clk  u_core.u_clk_rst.u_rr_clk_mux.u_cell
+} {
+    set inst [$block findInst $mux]
+    if {$inst eq "NULL"} {
+        error "cts: no test mux $mux"
+    }
+    set test_input [$inst findITerm A1]
+    set output_pin [pin_name [$inst findITerm X]]
+    set mux_delay  [expr {[arrival $output_pin rise] - [arrival [pin_name [$inst findITerm A0]] rise]}]
+    set depth      [expr {$means($clock) - [arrival $output_pin rise]}]
+    set goal       [expr {$means(core_clk) - $depth - $mux_delay}]
+    set now        [arrival [pin_name $test_input] rise]
+    set line [format "%-8s test input at %.3f ns, goal %.3f ns (tree depth %.3f ns, mux %.3f ns)" \
+        $clock $now $goal $depth $mux_delay]
+    if {$now - $goal <= 0.25} {
+        puts "cts: $line, kept"
+        continue
+    }
+    set best     ""
+    set best_gap 1e9
+    set net [$test_input getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [master_of [$driver getInst]]]} break
+        set gap [expr {abs([arrival [pin_name $driver] rise] + $entry_allowance - $goal)}]
+        if {$gap < $best_gap} {
+            set best     $net
+            set best_gap $gap
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$best eq ""} {
+        error "cts: no core_clk tree net above $mux"
+    }
+    $test_input disconnect
+    $test_input connect $best
+    # The estimator learns of the move before the resizer reads the net.
+    estimate_parasitics -placement
+    set name test_entry_$test_entries
+    insert_buffer -net [$best getName] -load_pins [list [pin_name $test_input]] \
+        -buffer_cell sg13g2_buf_8 -location [location_of [$inst findITerm X]] \
+        -buffer_name $name -net_name ${name}_net
+    [$test_input getNet] setSigType CLOCK
+    incr test_entries
+    estimate_parasitics -placement
+    puts [format "cts: %s, fed from %s through %s, now at %.3f ns" $line [$best getName] $name \
+        [arrival [pin_name $test_input] rise]]
+}
+if {$test_entries} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 test_clocks
 
 # ----------------------------------------------------------------------------

@@ -93,8 +93,62 @@ set slow_srams [slow_sram_inputs]
 puts [format "eco: start, worst setup %.3f ns, worst hold %.3f ns, %d SRAM input groups over %.3f ns" \
     $setup $hold [dict size $slow_srams] $sram_limit]
 
+# Endpoint pins under a hold margin in any scene, with their worst slack.
+proc hold_endpoints {margin} {
+    global flow_scenes
+    set found [dict create]
+    foreach scene $flow_scenes {
+        foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 \
+                          -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+            set pin   [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $found $pin] || [dict get $found $pin] > $slack} {
+                dict set found $pin $slack
+            }
+        }
+    }
+    return $found
+}
+
+# Worst setup slack at a pin over the scenes.
+proc setup_slack_at {pin} {
+    global flow_scenes
+    set worst 1e9
+    foreach scene $flow_scenes {
+        set path [lindex [find_timing_paths -path_delay max -scenes $scene -to [get_pins $pin] \
+                              -group_path_count 1] 0]
+        if {$path ne ""} {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+proc hold_delay_cells {round} {
+    global hold_delay_count
+    set done {}
+    dict for {pin slack} [hold_endpoints 0.02] {
+        set setup [setup_slack_at $pin]
+        if {$setup < 1.0} {
+            puts [format "eco: round %d, %s hold %.3f ns, setup %.3f ns: no delay cell" $round $pin $slack $setup]
+            continue
+        }
+        set iterm [find_iterm $pin]
+        set name  eco_hold_delay_[expr {$hold_delay_count + [llength $done]}]
+        insert_buffer -net [[$iterm getNet] getName] -load_pins [list $pin] \
+            -buffer_cell sg13g2_dlygate4sd1_1 -location [location_of $iterm] \
+            -buffer_name $name -net_name ${name}_net
+        puts [format "eco: round %d, %s hold %.3f ns, setup %.3f ns: %s" $round $pin $slack $setup $name]
+        lappend done $pin
+    }
+    estimate_parasitics -placement
+    read_extracted $::flow_dir/11_eco_[expr {$round - 1}].spef
+    return $done
+}
+
 set round 0
 set sram_buffers 0
+set hold_delay_count 0
 while {($setup < 0 || $hold < 0 || [dict size $slow_srams]) && $round < 3} {
     incr round
     set before_insts [dict create]
@@ -132,6 +186,12 @@ while {($setup < 0 || $hold < 0 || [dict size $slow_srams]) && $round < 3} {
     # new net and its route (0.053 ns in the post-route stage).
     repair_timing -hold -hold_margin 0.06 -max_utilization 70 -max_buffer_percent 2
     keep_balanced 0
+
+    # repair_timing -hold can leave a few endpoints unrepaired in a round
+    # (RSZ-0064). Each endpoint still under the margin whose setup slack is
+    # more than 1 ns gets a delay cell right at its pin.
+    set delayed_pins [hold_delay_cells $round]
+    set hold_delay_count [expr {$hold_delay_count + [llength $delayed_pins]}]
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -204,6 +264,7 @@ file delete {*}[glob -nocomplain $flow_dir/11_eco_*.odb]
 report_corners 11_eco
 lassign [panel_window [corner_spef $flow_dir/final.spef slow]] lag lead
 lassign [report_panel_group $reports/11_eco_skew_group.txt $lag $lead] spread offset
+puts [format "11_eco: %d rounds, %d SRAM input buffers, %d hold delay cells" $round $sram_buffers $hold_delay_count]
 puts [format "11_eco: %d rounds, panel data lag %.3f ns, lead %.3f ns, spread %.3f ns, forwarding gate offset %.3f ns" \
     $round $lag $lead $spread $offset]
 report_design_area
