@@ -283,7 +283,8 @@ clean-flow:
 # The views are taken from the routed database as it stands: this target
 # never rebuilds it. Every view is read back by a tool that uses it.
 # The flow's extraction rules are the kit's nominal set alone, so the SPEF
-# is named nom and every corner is timed with it.
+# is named nom and every corner is read back with it. The Liberty model of
+# each corner reads it with sign-off's capacitance factor of that corner.
 VIEWS_DIR     ?= build/views
 VIEWS_THREADS ?= 2
 VIEW_MODES    := func shift

@@ -33,8 +33,28 @@ rename board_driving_cell set_driving_cell
 # drops. Without the generated clock, pnl_clk is timed from pix_clk.
 delete_generated_clock [get_clocks pnl_clk]
 
+# Each corner reads the extracted parasitics with sign-off's capacitance
+# factor of that corner in the C_UNIT line (1.12 at the slow corner, 0.88 at
+# the fast one), as the flow's stages do. The copy goes to the log folder.
+set rc_factor [dict get {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88} $corner]
+set corner_rc $views_dir/logs/$top.nom_$corner.spef
+set in  [open $views_dir/$top.nom.spef]
+set out [open $corner_rc w]
+set found 0
+while {[gets $in line] >= 0} {
+    if {!$found && $line eq "*C_UNIT 1 PF"} {
+        set line "*C_UNIT $rc_factor PF"
+        set found 1
+    }
+    puts $out $line
+}
+close $in
+close $out
+if {!$found} {
+    error "views: $top.nom.spef has no line '*C_UNIT 1 PF'"
+}
 quiet "$top.nom.spef" {
-    read_spef $views_dir/$top.nom.spef
+    read_spef $corner_rc
 }
 
 # ----------------------------------------------------------------------------
@@ -46,5 +66,6 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $model
 set rule [string repeat - 76]
 add_note $model [join [list "/* $rule" "   [file tail $model] -- timing model of the chip at $corner" "   $rule */" \
     "/* Written by flow/views_liberty.tcl (make views) from the routed database, mode func," \
-    "   nominal RC, ideal input edges and no OCV derate. Do not edit. */" ""] \n]
+    "   the corner's RC factor on the extracted capacitance, ideal input edges and no OCV" \
+    "   derate. Do not edit. */" ""] \n]
 puts "views: $model written"
