@@ -33,10 +33,24 @@ report_corners 11_global_route
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
+# An incremental global route that ends congested (GRT-0116: on commit
+# f33bc28 after the hold repair, at 11% usage overall) is followed by a
+# full global route with the first route's congestion iterations. The
+# stage stops if that one is congested too.
+proc end_incremental {} {
+    if {[catch {global_route -end_incremental -congestion_report_file $::reports/11_congestion_repair.rpt} message]} {
+        if {![string match *GRT-0116* $message]} {
+            error $message
+        }
+        puts "route: the incremental global route ended congested ($message), so the whole design is routed globally again"
+        global_route -congestion_iterations 50 -congestion_report_file $::reports/11_congestion_again.rpt
+    }
+}
+
 # Each batch of edits is legalized and routed again before it is timed.
 proc update_routes {} {
     detailed_placement
-    global_route -end_incremental -congestion_report_file $::reports/11_congestion_repair.rpt
+    end_incremental
     estimate_parasitics -global_routing
     global_route -start_incremental
 }
@@ -68,7 +82,7 @@ update_routes
 
 lassign [center_forwarding route global_route_spef update_routes] lag lead
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/11_congestion_repair.rpt
+end_incremental
 file delete {*}[glob -nocomplain $flow_dir/11_global_route_*.spef]
 
 estimate_parasitics -global_routing
