@@ -68,11 +68,12 @@ test or run that covers it. The run names refer to the top-level testbench
        the whole unshared tree.
      - ``flow/panel_skew.tcl`` on the routed chip with sign-off's
        parasitics at the slow and fast corners, rising and falling data
-       apart (run record "Closure pass on the frozen outline"). The
-       post-route stage balances the group again on extracted routes, and
-       it holds 0.119 ns routed, inside its 150 ps (closed). The skew limit
-       itself is missed at the slow corner on the frozen outline (lag
-       1.240 ns), from one panel register's slow drive (open, listed)
+       apart (run record "Release 1.0 build", commit 0759499). The group
+       holds 0.153 ns after the ECO stage, 3 ps over its 150 ps, so R3 is
+       closed on the alternative: the panel skew leaves at least 0.1 ns to
+       the 1.0 ns limit at both corners (slow: lag 0.840 ns, lead 0.797 ns;
+       fast: lag 0.624 ns, lead 0.302 ns), with the budget sheet's share of
+       the tree spread taken as the group's routed 0.153 ns (closed)
    * - R4
      - A shadow write after ``COMMIT`` is taken at the frame start although
        never committed, and core and panel can apply one commit on different

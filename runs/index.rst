@@ -20,6 +20,8 @@ balanced_route    routed      5e1e273      +0.216    0.000    -0.013   0        
 eco_attempt       post-route  not commit.  n/a       n/a      +0.021   n/a       failed     repair done, reroute failed
 post_route        post-route  f3da3fd      +0.087    0.000    +0.038   0         0          40,828 / 1.002 mm2 cells
 frozen_outline    sign-off    ecab7d4      -0.061    -0.118   +0.047   0         0          41,939 / 1.018 mm2 cells
+signoff_model     sign-off    5692f63      met       n/a      -0.023   0         not read   FAIL: shift port skew, hold
+release           sign-off    0759499      +0.302    0.000    +0.052   0         0          41,491 / 1.009 mm2 cells
 ================= =========== ============ ========= ======== ======== ========= ========== =======================
 
 The hold figure of eco_attempt was read before rerouting, and that run left
@@ -30,3 +32,8 @@ The run frozen_outline is the first on the frozen outline, with both modes
 in the flow (run records "Frozen outline and both sign-off modes" and
 "Closure pass on the frozen outline"). Its figures are sign-off's, and its
 DRC count covers the main rules and density.
+
+The run signoff_model is the first with the flow timed as sign-off times
+(run record "Flow timed as sign-off times, and one panel output drive"); its
+hold figure is the flow's after the post-route stage. The run release is
+release 1.0 (run record "Release 1.0 build"), with sign-off's figures.

@@ -11,46 +11,50 @@ specification) and `doc/interface.rst` (rift-tcon interface specification).
 
 ![Layout of the whole die](doc/layout.png)
 
-The picture shows the whole die of the closure pass (commit ecab7d4): the
-pad ring with its bond pads, the slot SRAMs in the west and east columns,
-the line-above SRAMs along the south, the standard cells between them and
-the reserved corner at the core's lower left.
+The picture shows the whole die of the release build (commit 0759499; the
+flow is that of commit 2ee5675): the pad ring with its bond pads, the slot
+SRAMs in the west and east columns, the line-above SRAMs along the south,
+the standard cells between them and the reserved corner at the core's
+lower left.
 
 ## Targets and results
 
-The function figures come from commit 575f39c (12 bench runs, repeated in
-sign-off's bench check of the closure pass). The layout figures come from
-`make signoff` on a clean clone of commit ecab7d4, on the frozen outline,
-resumed once at the route stage (run record
-`runs/2026-12-24_frozen_outline.rst`). The chip is not signed off: the
-sign-off verdict was SIGNOFF FAIL, and the items in `signoff/pending` are
-open.
+The function figures come from sign-off's bench, coverage and mutant
+checks of the release build. The layout figures come from `make signoff`
+on the release build of commit 0759499 (run record
+`runs/2026-12-25_release.rst`, which says how the build was resumed),
+resumed as that record says. Sign-off's verdict on it was **SIGNOFF
+PASS** (29 checks passed; lock, frozen, levels, faults and record not
+applicable, the record because that run wrote it). The release run
+(`signoff run --release`) on the same build gave no verdict yet: it had not ended when this was written. The
+project's own interface share check fails on four shares (see Status), so
+`make signoff` as a whole ended in failure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decode throughput | at least 240 Mpixel/s | 240.0 Mpixel/s | bench `workload` |
+| Decode throughput | at least 240 Mpixel/s | 240.0 Mpixel/s | sign-off bench |
 | Bench runs | all pass | 18 of 18 items pass | sign-off bench |
-| Line / branch coverage | at least 90% each | 98.1% / 98.5% (commit 575f39c); sign-off coverage passes | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
-| Cells | planned 31,000, limit 62,000 | 27,367 after synthesis, 41,939 placed | sign-off |
-| core_clk setup, slow corner | met | -0.061 ns, 2 endpoints (open) | sign-off slack |
-| Setup, typical and fast, and shift | met | +0.741, +0.775 ns; shift +9.648 ns or more | sign-off slack |
-| Hold, every corner | met | +0.047 ns at the fast corner (func and shift) | sign-off slack |
-| Electrical | Liberty and SDC limits | 2 SRAM read pins at 68.26 and 65.53 fF over 64 fF (open) | sign-off electrical |
-| Clock slew, port skew | 150 ps, 1.2 ns | 103.0 ps, 0.995 ns | sign-off clocks |
-| Core outline | square, 54% | 2237.76 um, 53.9% of the core less the corner | floorplan check |
+| Line / branch coverage | at least 90% each | 98.0% / 98.5% | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 100% in control | sign-off mutants |
+| Cells | planned 31,000, limit 62,000 | 27,367 after synthesis, 41,491 placed | sign-off size |
+| core_clk setup, slow corner | met | +0.302 ns | sign-off slack |
+| Setup, typical and fast, and shift | met | +0.952, +0.894 ns; shift +9.171 ns or more | sign-off slack |
+| Hold, every corner | met | +0.052 ns at the fast corner (func and shift) | sign-off slack |
+| Electrical | Liberty and SDC limits | 19 of 19 items pass | sign-off electrical |
+| Clock slew, port skew | 150 ps; within 2-3% of the period of the mean | 98.9 ps; 1.016 ns, 16 of 16 items pass (shift allows 1.2 ns) | sign-off clocks |
+| Core outline | square, 54% | 2237.76 um, 53.7% of the core less the corner | floorplan check |
 | Die | at most 9,144,576 um2 | 3024.0 um square, 9,144,576 um2 | sign-off goals |
 | Signal and clock wire on TopMetal1/2 | 0 um | 0 um | sign-off goals |
-| Router violations, antennas | none | 0, 0 | sign-off routing, antenna |
-| Static IR drop | at most 3% per rail | 0.52% | sign-off ir |
-| Power on the workload | | 114.4 mW (64.4 mW in the pads) | sign-off power |
-| Panel clock-to-data skew | at most 1.0 ns | slow lag 1.240 / lead 0.937 ns (open), fast 0.779 / 0.364 ns | `flow/panel_skew.tcl` on sign-off's parasitics |
-| Panel skew group | 150 ps (design review R3) | 0.119 ns routed | post-route stage |
-| Interface budgets | every share met at both corners | all met, least margin 0.053 ns (credit output) | `flow/interface_timing.tcl` on sign-off's parasitics |
-| Reserved corner | no shape below TopMetal1 | none in the GDS, fill included | `flow/check_gds_corner.py` |
+| Router violations, antennas | none | 0, pass | sign-off routing, antenna |
+| Static IR drop | at most 3% per rail | 0.51% | sign-off ir |
+| Power on the workload | | 114.5 mW (64.4 mW in the pads) | sign-off power |
+| Panel clock-to-data skew | at most 1.0 ns | slow lag 0.840 / lead 0.797 ns, fast 0.624 / 0.302 ns | `flow/panel_skew.tcl` on sign-off's parasitics |
+| Panel skew group | 150 ps (design review R3) | 0.153 ns routed; R3 closed on the 0.1 ns margin to the skew limit | ECO stage; `flow/panel_skew.tcl` |
+| Interface budgets | every share met at both corners | slack positive everywhere; 4 shares missed (open) | `flow/interface_timing.tcl` on sign-off's parasitics |
+| Reserved corner | no shape below TopMetal1 | only TopMetal1, TopVia2 and TopMetal2 in the GDS, fill included | `flow/check_gds_corner.py` |
 | Bond list | 95 pads on LQFP-100, no crossing | pass, pins 22 to 26 open | `flow/check_bond_list.py` |
 | Scan chains | 2, balanced within 10% | 4,200 and 4,199 flops, shift simulation passes | `tests/scan_shift/run.sh` |
-| Control outputs after reset | never unknown | none unknown | `tests/four_state/run.sh` |
+| Control outputs after reset | never unknown | none unknown (pass) | `tests/four_state/run.sh` |
 | Equivalence, RTL match, gate simulation | pass | pass | sign-off equiv, rtl, gatesim |
 | LVS | no mismatch | pass, 25 of 25 items | sign-off lvs |
 | DRC | no marker | 0 (main rules and density) | sign-off drc |
@@ -82,7 +86,7 @@ module, Python 3 and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make placed` | synthesis to detailed placement, databases in `build/flow/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make route post-route gds image` | clock tree, route, post-route repair, sealed and filled GDS (kit metal fill, then `flow/fill.py`), layout picture |
+| `make cts route post-route eco gds image` | clock trees, route, post-route repair, the ECO stage on the routed database (`flow/eco.tcl`), sealed and filled GDS (kit metal fill, then `flow/fill.py`), layout picture |
 | `make views` | hand-off views (GDS, netlist, nominal SPEF, SDC of each mode, LEF, Liberty at each corner), each read back |
 | `make check-gds-corner check-bond-list` | the reserved corner in the final GDS, the bond list against the pad map |
 | `make signoff` | every stage, the views, the whole sign-off run, then the SPEF views of each corner and the skew, interface, floorplan, scan shift, four-state, GDS corner and bond list checks |
@@ -94,38 +98,44 @@ depends on a stamp of its sources' content, so a new checkout over a kept
 
 ## Status
 
-The figures above come from commit ecab7d4. Later commits up to the
-release of this README change documents, the interface shares (checked on
-that build's parasitics) and the views' checksum list, not the flow.
+The figures above come from the release build of commit 0759499, whose
+flow equals that of commit 2ee5675; later commits change the record
+(`runs/signoff.csv`), documents and the pending list, not the flow.
 
 Closed: the specification and interface, the design review table
-(`doc/design_review.rst`, R3 closed at 0.119 ns routed), the pad map and
-bond list, the budget sheets with shares re-derived from the built trees,
-the integration notes (`doc/integration.rst`), the reference model and its
-cases, the RTL (frozen), the bench, coverage and mutants, the constraints of
-both modes, which the flow now repairs against, and the flow from synthesis
-to a sealed and filled GDS on the frozen outline with every outline figure
-in `flow/outline.tcl`. Sign-off's DRC (main rules and density), LVS,
-equivalence, gate simulation, crossings, clocks, IR drop, power, routing
-and goals pass.
+(`doc/design_review.rst`, R3 closed on the skew limit's margin), the pad map
+and bond list, the integration notes (`doc/integration.rst`), the reference
+model and its cases, the RTL (frozen), the bench, coverage and mutants, the
+constraints of both modes, and the flow from synthesis through an ECO stage
+on the routed database to a sealed and filled GDS on the frozen outline.
+Every sign-off check passes on the release build: setup, hold, electrical
+limits, clocks (port skew in mode shift included), DRC (main rules and
+density), LVS, equivalence, gate simulation, crossings, IR drop, power,
+routing, goals and the rebuilt views. The panel clock-to-data skew passes at
+both corners. Release 1.0 is recorded in `doc/release.rst`.
 
-Open, each with its figure in `signoff/pending`:
+Open, with figures in `signoff/pending`:
 
-- Setup at the slow corner in mode func: -0.061 ns on two endpoints of the
-  unpacker, where the flow's own extraction read +0.105 ns.
-- Two slot SRAM read pins over their 64 fF capacitance limit.
-- The panel clock-to-data skew at the slow corner: lag 1.240 ns against
-  1.0 ns. One panel register with a weak drive on a long wire widens the
-  window. A trial that sized the panel registers up narrowed it but failed
-  legalization and is not in the flow.
+- Interface shares. Every pad interface has positive slack at both corners,
+  but four shares of the budget sheets, derived from the trees of an
+  earlier build, do not fit the trees as built: the panel setup margin
+  (-0.015 ns with every share used), and the route floors of the register
+  ring input and the scan inputs in hold (0.561 ns under 0.85 ns, 0.023 ns
+  under 0.85 ns at the slow corner). The shares are to be re-derived from
+  the release build's trees.
+
+Noted, not open in sign-off:
+
 - DRC runs the main rules and density, as a release does above 10,000
   cells; the kit's extra rules are left out (`signoff/rift_tcon.toml`).
-- The SPEF views of each corner are sign-off's own extraction. The flow's
-  own extraction has one RC rule set, so its SPEF is the nominal one.
 - One mutant survives: a lost reset on a FIFO pointer synchronizer's second
   stage, which every reset clears before release, so no test at the pins
   can see it.
-- The flow reads the flow platform's LEF views of the kit (with its bond pad
-  view), while Liberty comes from the kit itself.
-- Release 1.0 (views' checksums, release record, `signoff run --release`) is
-  not done.
+- The flow reads the flow platform's LEF views and standard-cell Liberty
+  of the kit (as sign-off's timing does); pad and SRAM Liberty come from
+  the kit itself.
+- The lock check is not applicable in a build clone outside the project's
+  workspace; `signoff lock` run in the workspace gave LOCK PASS.
+- The release build was resumed: its stages up to detailed placement were
+  copied from a build with the same inputs (run record
+  `runs/2026-12-25_release.rst`).
