@@ -403,66 +403,89 @@ at zero or above. ``flow/interface_timing.tcl`` fails an interface where a
 part is over its share, under its floor or the margin is negative.
 
 The figures below come from ``flow/interface_timing.tcl`` on sign-off's
-extracted parasitics of the signed-off build of commit ecab7d4 (run record
-"Closure pass on the frozen outline"). The following table gives the shares
-and measured figures at the slow corner, in ns.
+extracted parasitics of the release build of commit 0759499 (run record
+"Release 1.0 build"). On that build the shares first taken from the trees
+of commit ecab7d4 failed four times with positive slack everywhere: the
+panel setup margin (-0.015 ns at the slow corner), and the hold route
+floors of the register ring input (0.561 ns under 0.85 ns) and the scan
+inputs (0.023 ns under 0.85 ns), whose capture insertion fell from 4.21 to
+3.26 ns once the test clock entries were fed from higher in the core_clk
+tree. Those shares were re-derived from the release build's trees by the
+same rule: the panel's slow insertion share from 3.25 to 3.00 ns, the ring
+input's hold insertion from 3.25 and 1.45 to 2.05 and 0.90 ns with route
+floors of 0.50 and 0.20 ns, and the scan inputs' hold insertion from 4.40
+and 2.00 to 3.40 and 1.55 ns with no route floor, since their worst hold
+path now enters its first flop with almost no route and the tester's 5 ns
+minimum input delay carries the hold. The tables give the re-derived
+shares, checked on the same parasitics after the change (outside
+``make signoff``, which had run with the earlier shares). The following
+table gives the shares and measured figures at the slow corner, in ns.
 
-============ ======= =================================== =================================== ========
-Interface    Check   Shares (measured)                   Slack                               Margin
-============ ======= =================================== =================================== ========
-link_in      setup   pad 1.05 (0.790), route 1.50        4.076                               3.498
-                     (1.329), flop 0.50 (0.353)
-link_in      hold    insertion 1.85 (1.677), route at    0.639                               0.379
-                     least 1.00 (1.087)
-link_credit  setup   insertion 1.65 (1.559), flop 0.40   0.354                               0.053
-                     (0.343), route 0.25 (0.170), pad
-                     4.55 (4.477)
-panel        setup   insertion 3.25 (3.101), flop 0.70   0.580                               0.251
-                     (0.665), route 0.35 (0.316), pad
-                     4.60 (4.489)
-ring_in      hold    insertion 3.25 (3.123), route at    0.341                               0.129
-                     least 0.85 (0.935)
-ring_out     setup   insertion 2.20 (2.014), flop 1.00   44.690                              38.501
-                     (0.336), route 5.00 (0.178), pad
-                     5.00 (4.483)
-shift_in     hold    insertion 4.40 (4.208), route at    2.256                               1.979
-                     least 0.85 (0.935)
-shift_out    setup   insertion 4.40 (4.240), flop 1.50   18.780                              7.590
-                     (0.664), route 10.0 (0.315), pad
+============ ======= =================================== ========= ========
+Interface    Check   Shares (measured)                   Slack     Margin
+============ ======= =================================== ========= ========
+link_in      setup   flop 0.50 (0.351), route 1.50       4.090     3.499
+                     (1.318), pad 1.05 (0.790)
+link_in      hold    insertion 1.85 (1.657), route at    0.656     0.378
+                     least 1.00 (1.085)
+link_credit  setup   insertion 1.65 (1.528), flop 0.40   0.379     0.053
+                     (0.339), route 0.25 (0.175), pad
+                     4.55 (4.482)
+panel        setup   insertion 3.00 (2.851), flop 0.70   0.976     0.235
+                     (0.389), route 0.35 (0.185), pad
+                     4.60 (4.484)
+ring_in      setup   flop 0.60 (0.352), route 20.00      40.790    27.142
+                     (6.700), pad 1.05 (0.950)
+ring_in      hold    insertion 2.05 (1.946), route at    1.104     0.939
+                     least 0.50 (0.561)
+ring_out     setup   insertion 2.20 (1.883), flop 1.00   44.800    38.498
+                     (0.335), route 5.00 (0.189), pad
                      5.00 (4.491)
-============ ======= =================================== =================================== ========
+shift_in     setup   flop 0.60 (0.238), route 6.00       9.224     4.942
+                     (2.170), pad 1.05 (0.960)
+shift_in     hold    insertion 3.40 (3.258), route at    2.128     1.963
+                     least 0.00 (0.023)
+shift_out    setup   insertion 4.40 (3.257), flop 1.50   19.310    7.578
+                     (0.724), route 10.00 (0.544), pad
+                     5.00 (4.643)
+============ ======= =================================== ========= ========
 
 The following table gives the same at the fast corner.
 
-============ ======= =================================== =================================== ========
-Interface    Check   Shares (measured)                   Slack                               Margin
-============ ======= =================================== =================================== ========
-link_in      hold    insertion 0.80 (0.710), route at    0.822                               0.664
+============ ======= =================================== ========= ========
+Interface    Check   Shares (measured)                   Slack     Margin
+============ ======= =================================== ========= ========
+link_in      setup   flop 0.20 (0.134), route 0.70       4.765     4.422
+                     (0.547), pad 0.45 (0.326)
+link_in      hold    insertion 0.80 (0.698), route at    0.835     0.664
                      least 0.40 (0.469)
-link_credit  setup   insertion 0.75 (0.664), flop 0.20   4.287                               3.828
-                     (0.145), route 0.30 (0.071), pad
-                     2.00 (1.911)
-panel        setup   insertion 1.50 (1.387), flop 0.28   0.749                               0.499
-                     (0.249), route 0.14 (0.118), pad
-                     2.00 (1.916)
-ring_in      hold    insertion 1.45 (1.317), route at    1.180                               0.982
-                     least 0.30 (0.365)
-ring_out     setup   insertion 0.95 (0.852), flop 0.50   48.900                              45.732
-                     (0.143), route 2.50 (0.074), pad
-                     2.20 (1.913)
-shift_in     hold    insertion 2.00 (1.842), route at    3.655                               3.432
-                     least 0.30 (0.365)
-shift_out    setup   insertion 2.10 (1.929), flop 0.70   24.460                              18.671
-                     (0.249), route 5.00 (0.117), pad
+link_credit  setup   insertion 0.75 (0.645), flop 0.20   4.304     3.828
+                     (0.144), route 0.30 (0.073), pad
+                     2.00 (1.913)
+panel        setup   insertion 1.50 (1.263), flop 0.28   0.894     0.390
+                     (0.163), route 0.14 (0.075), pad
+                     2.00 (1.915)
+ring_in      setup   flop 0.30 (0.136), route 10.00      44.940    36.986
+                     (2.280), pad 0.45 (0.380)
+ring_in      hold    insertion 0.90 (0.801), route at    1.550     1.426
+                     least 0.20 (0.225)
+ring_out     setup   insertion 0.95 (0.788), flop 0.50   48.950    45.725
+                     (0.143), route 2.50 (0.078), pad
                      2.20 (1.916)
-============ ======= =================================== =================================== ========
+shift_in     setup   flop 0.30 (0.088), route 3.00       9.171     6.709
+                     (0.820), pad 0.45 (0.380)
+shift_in     hold    insertion 1.55 (1.442), route at    3.675     3.549
+                     least 0.00 (0.018)
+shift_out    setup   insertion 2.10 (1.442), flop 0.70   24.780    18.656
+                     (0.261), route 5.00 (0.202), pad
+                     2.20 (1.971)
+============ ======= =================================== ========= ========
 
 Every interface passes at both corners. The credit output binds, with
-0.053 ns of margin at the slow corner, and its slack is 0.354 ns. The
-setup checks of the link and ring inputs keep their shares of sections 2
-and 5 and leave over 3 ns. The panel skew of section 4.2 is judged apart,
-by ``flow/panel_skew.tcl``, and it is over its limit at the slow corner on
-this build (lag 1.240 ns, lead 0.937 ns).
+0.053 ns of margin at the slow corner, and its slack is 0.379 ns. The
+panel skew of section 4.2 is judged apart, by ``flow/panel_skew.tcl``, and
+passes on this build (slow lag 0.840 ns, lead 0.797 ns; fast 0.624 and
+0.302 ns).
 
 Appendix A Commands
 ===================

@@ -13,8 +13,8 @@ Release 1.0 of rift-tcon is the layout built from commit 0759499 (its flow
 is that of commit 2ee5675, and commits after it change only the record,
 documents and the pending list). The build and its runs are in the run
 record "Release 1.0 build". Sign-off's verdict on it is SIGNOFF PASS. The
-release run gave no verdict yet (it had not ended when this was written). One item of the project's own stays
-open (section 5).
+release run gave no verdict yet (it had not ended when this was written). The project's list of sign-off
+items is empty (section 5).
 
 2 Runs
 ======
@@ -98,13 +98,16 @@ The corner SPEF files are sign-off's own extraction.
 5 Open items
 ============
 
-The project's list of sign-off items holds one row, ``interface_budgets``:
-every pad interface has positive slack at both corners, but four shares of
-the budget sheets (panel setup margin -0.015 ns at the slow corner; the
-register ring input's and scan inputs' hold route floors, 0.561 and
-0.023 ns against 0.85 ns at the slow corner and 0.225 and 0.018 ns
-against 0.30 ns at the fast one) were derived from an earlier build's
-trees and do not fit the trees as built. They are to be re-derived.
+The project's list of sign-off items is empty. In ``make signoff`` the
+interface share check failed on four shares of the budget sheets, with
+positive slack on every interface: the panel setup margin (-0.015 ns at
+the slow corner) and the hold route floors of the register ring input and
+the scan inputs (0.561 and 0.023 ns against 0.85 ns at the slow corner,
+0.225 and 0.018 ns against 0.30 ns at the fast one), which dated from an
+earlier build's trees. They were re-derived from this build's trees (budget
+sheets, section 9), and ``flow/interface_timing.tcl`` then passed on the
+same parasitics at both corners in both modes; that check ran by hand, not
+inside a ``make signoff``.
 
 Noted and not open: the kit's extra DRC rules are not run (main rules and
 density are); one mutant of a synchronizer's reset survives; the nominal

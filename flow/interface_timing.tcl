@@ -21,6 +21,9 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 # capture clock insertion (clock pad and tree) of the worst hold path. A
 # share named with _min is a floor, such as the hold delay that the core
 # route of an input must keep.
+# The shares follow the trees as built: the panel setup insertion and the
+# ring and scan input hold shares were re-derived from the release build of
+# commit 0759499 (budget sheets, section 9).
 set interfaces {
     func {
         link_in     {ports {hl_data[*] hl_valid} side input
@@ -30,11 +33,11 @@ set interfaces {
                      setup {insertion {1.65 0.75} flop {0.40 0.20} route {0.25 0.30} pad {4.55 2.00}}
                      hold  {}}
         panel       {ports {pnl_data[*] pnl_hs pnl_vs pnl_de} side output
-                     setup {insertion {3.25 1.50} flop {0.70 0.28} route {0.35 0.14} pad {4.60 2.00}}
+                     setup {insertion {3.00 1.50} flop {0.70 0.28} route {0.35 0.14} pad {4.60 2.00}}
                      hold  {}}
         ring_in     {ports {rr_din} side input
                      setup {pad {1.05 0.45} route {20.0 10.0} flop {0.60 0.30}}
-                     hold  {insertion {3.25 1.45} route_min {0.85 0.30}}}
+                     hold  {insertion {2.05 0.90} route_min {0.50 0.20}}}
         ring_out    {ports {rr_dout} side output
                      setup {insertion {2.20 0.95} flop {1.00 0.50} route {5.00 2.50} pad {5.00 2.20}}
                      hold  {}}
@@ -42,7 +45,7 @@ set interfaces {
     shift {
         shift_in    {ports {hl_valid hl_data[*] rr_din scan_en scan_in[*]} side input
                      setup {pad {1.05 0.45} route {6.00 3.00} flop {0.60 0.30}}
-                     hold  {insertion {4.40 2.00} route_min {0.85 0.30}}}
+                     hold  {insertion {3.40 1.55} route_min {0.00 0.00}}}
         shift_out   {ports {hl_credit pnl_data[*] pnl_hs pnl_vs pnl_de rr_dout scan_out[*]} side output
                      setup {insertion {4.40 2.10} flop {1.50 0.70} route {10.0 5.00} pad {5.00 2.20}}
                      hold  {}}

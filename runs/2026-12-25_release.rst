@@ -161,7 +161,13 @@ The shares date from the trees of commit ecab7d4. The fed test inputs
 took the scan inputs' capture insertion from 4.21 to 3.26 ns at the slow
 corner, and the worst hold path of the scan inputs is now a short one
 (``scan_in[1]`` to ``snap_long[9]_reg``), so the floors no longer describe
-the chip. They stay open in the pending list.
+the chip. The shares were re-derived from this build's trees (budget
+sheets, section 9: panel slow insertion 3.00 ns; ring input hold insertion
+2.05 and 0.90 ns with route floors 0.50 and 0.20 ns; scan input hold
+insertion 3.40 and 1.55 ns with no route floor), and
+``flow/interface_timing.tcl`` run by hand on the same build and parasitics
+then passed every interface in both modes at both corners, least margin
+0.053 ns (credit output, slow). No ``make signoff`` ran with these shares.
 
 The release run: started after the recording run; it had not ended when this was written
 

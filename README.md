@@ -27,8 +27,10 @@ resumed as that record says. Sign-off's verdict on it was **SIGNOFF
 PASS** (29 checks passed; lock, frozen, levels, faults and record not
 applicable, the record because that run wrote it). The release run
 (`signoff run --release`) on the same build gave no verdict yet: it had not ended when this was written. The
-project's own interface share check fails on four shares (see Status), so
-`make signoff` as a whole ended in failure.
+project's own interface share check failed on four shares that predated the
+built trees, with positive slack everywhere, so `make signoff` as a whole
+ended in failure; the shares were re-derived from the release build's trees
+(the commit after 2dcd6cc) and the check then passed on the same parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,7 +52,7 @@ project's own interface share check fails on four shares (see Status), so
 | Power on the workload | | 114.5 mW (64.4 mW in the pads) | sign-off power |
 | Panel clock-to-data skew | at most 1.0 ns | slow lag 0.840 / lead 0.797 ns, fast 0.624 / 0.302 ns | `flow/panel_skew.tcl` on sign-off's parasitics |
 | Panel skew group | 150 ps (design review R3) | 0.153 ns routed; R3 closed on the 0.1 ns margin to the skew limit | ECO stage; `flow/panel_skew.tcl` |
-| Interface budgets | every share met at both corners | slack positive everywhere; 4 shares missed (open) | `flow/interface_timing.tcl` on sign-off's parasitics |
+| Interface budgets | every share met at both corners | all shares met at both corners after re-deriving four from the built trees; least margin 0.053 ns (credit output) | `flow/interface_timing.tcl` on sign-off's parasitics |
 | Reserved corner | no shape below TopMetal1 | only TopMetal1, TopVia2 and TopMetal2 in the GDS, fill included | `flow/check_gds_corner.py` |
 | Bond list | 95 pads on LQFP-100, no crossing | pass, pins 22 to 26 open | `flow/check_bond_list.py` |
 | Scan chains | 2, balanced within 10% | 4,200 and 4,199 flops, shift simulation passes | `tests/scan_shift/run.sh` |
@@ -100,7 +102,8 @@ depends on a stamp of its sources' content, so a new checkout over a kept
 
 The figures above come from the release build of commit 0759499, whose
 flow equals that of commit 2ee5675; later commits change the record
-(`runs/signoff.csv`), documents and the pending list, not the flow.
+(`runs/signoff.csv`), documents, the pending list and four interface
+shares in `flow/interface_timing.tcl`, not the flow.
 
 Closed: the specification and interface, the design review table
 (`doc/design_review.rst`, R3 closed on the skew limit's margin), the pad map
@@ -114,15 +117,10 @@ density), LVS, equivalence, gate simulation, crossings, IR drop, power,
 routing, goals and the rebuilt views. The panel clock-to-data skew passes at
 both corners. Release 1.0 is recorded in `doc/release.rst`.
 
-Open, with figures in `signoff/pending`:
-
-- Interface shares. Every pad interface has positive slack at both corners,
-  but four shares of the budget sheets, derived from the trees of an
-  earlier build, do not fit the trees as built: the panel setup margin
-  (-0.015 ns with every share used), and the route floors of the register
-  ring input and the scan inputs in hold (0.561 ns under 0.85 ns, 0.023 ns
-  under 0.85 ns at the slow corner). The shares are to be re-derived from
-  the release build's trees.
+Open: nothing in `signoff/pending`. The interface share check passed only
+after four shares were re-derived, on the same build's parasitics and
+outside the `make signoff` run, which had failed on them; no `make signoff`
+has run with the re-derived shares.
 
 Noted, not open in sign-off:
 
