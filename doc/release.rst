@@ -13,7 +13,7 @@ Release 1.0 of rift-tcon is the layout built from commit 0759499 (its flow
 is that of commit 2ee5675, and commits after it change only the record,
 documents and the pending list). The build and its runs are in the run
 record "Release 1.0 build". Sign-off's verdict on it is SIGNOFF PASS. The
-release run gave no verdict yet (it had not ended when this was written). The project's list of sign-off
+release run gave SIGNOFF PASS under the release bars. The project's list of sign-off
 items is empty (section 5).
 
 2 Runs
@@ -42,7 +42,9 @@ All runs are on one build folder of a clean clone, built at 8 threads.
    * - ``signoff run signoff/rift_tcon.toml --release -j 10 --out
        build/signoff/release``, after ``runs/signoff.csv`` was committed
        (commit afa5c5c)
-     - started after the recording run; it had not ended when this was written
+     - SIGNOFF PASS: 30 checks passed, the record among them (16 of 16
+       items within 2% of the committed figures); lock, frozen, levels and
+       faults not applicable; DRC 1541 s, LVS 1633 s
 
 3 Figures
 =========

@@ -169,7 +169,10 @@ insertion 3.40 and 1.55 ns with no route floor), and
 then passed every interface in both modes at both corners, least margin
 0.053 ns (credit output, slow). No ``make signoff`` ran with these shares.
 
-The release run: started after the recording run; it had not ended when this was written
+The release run (``signoff run signoff/rift_tcon.toml --release -j 10 --out
+build/signoff/release`` on the same build, after ``runs/signoff.csv`` was
+committed in afa5c5c) gave SIGNOFF PASS: 30 checks passed, record 16 of 16
+items; lock, frozen, levels and faults not applicable
 
 4 Not checked
 =============

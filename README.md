@@ -26,7 +26,8 @@ on the release build of commit 0759499 (run record
 resumed as that record says. Sign-off's verdict on it was **SIGNOFF
 PASS** (29 checks passed; lock, frozen, levels, faults and record not
 applicable, the record because that run wrote it). The release run
-(`signoff run --release`) on the same build gave no verdict yet: it had not ended when this was written. The
+(`signoff run --release`) on the same build gave **SIGNOFF PASS** under the release bars (30 checks passed, record
+included; lock, frozen, levels and faults not applicable). The
 project's own interface share check failed on four shares that predated the
 built trees, with positive slack everywhere, so `make signoff` as a whole
 ended in failure; the shares were re-derived from the release build's trees
