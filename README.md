@@ -22,8 +22,7 @@ lower left.
 The function figures come from sign-off's bench, coverage and mutant
 checks of the release build. The layout figures come from `make signoff`
 on the release build of commit 0759499 (run record
-`runs/2026-12-25_release.rst`, which says how the build was resumed),
-resumed as that record says. Sign-off's verdict on it was **SIGNOFF
+`runs/2026-12-25_release.rst`, which says how the build was resumed). Sign-off's verdict on it was **SIGNOFF
 PASS** (29 checks passed; lock, frozen, levels, faults and record not
 applicable, the record because that run wrote it). The release run
 (`signoff run --release`) on the same build gave **SIGNOFF PASS** under the release bars (30 checks passed, record
@@ -31,7 +30,7 @@ included; lock, frozen, levels and faults not applicable). The
 project's own interface share check failed on four shares that predated the
 built trees, with positive slack everywhere, so `make signoff` as a whole
 ended in failure; the shares were re-derived from the release build's trees
-(the commit after 2dcd6cc) and the check then passed on the same parasitics.
+(commit e7f4dd5) and the check then passed on the same parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -121,7 +120,8 @@ both corners. Release 1.0 is recorded in `doc/release.rst`.
 Open: nothing in `signoff/pending`. The interface share check passed only
 after four shares were re-derived, on the same build's parasitics and
 outside the `make signoff` run, which had failed on them; no `make signoff`
-has run with the re-derived shares.
+has run with the re-derived shares, and none has run in one pass from a
+clean checkout of the head commit (the release build was resumed).
 
 Noted, not open in sign-off:
 
