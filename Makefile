@@ -212,7 +212,7 @@ check-bond-list: flow/pads.txt flow/pad_doc.py flow/check_bond_list.py rtl/rift_
 SIGNOFF      := signoff run signoff/rift_tcon.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: model-test cases check-cases function early four-state scan-shift flow-ci ci clean-flow
+.PHONY: model-test cases check-cases function early four-state sync-probe scan-shift flow-ci ci clean-flow
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
@@ -263,6 +263,10 @@ early: placed
 # No control output may be unknown after reset.
 four-state:
 	tests/four_state/run.sh
+
+# Which bench runs catch a synchronizer whose second flop has no reset.
+sync-probe:
+	tests/sync_probe/run.sh
 
 # Every chain shifts a pattern through in exactly its length.
 scan-shift: $(FLOW_DIR)/9_detail_place.odb

@@ -75,7 +75,8 @@
       "+test=reset_chip",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=reset_stopped"
     ]
   },
   "spec": "doc/spec.rst",

@@ -186,28 +186,53 @@ module rift_tcon_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
   end
 
+  // While clocks_held is 1 each clock ends its high phase and then stays
+  // low; it runs on in its own phase once clocks_held is 0 again.
+  bit clocks_held = 1'b0;
+
+  task automatic clocks_stop();
+    clocks_held = 1'b1;
+    wait (core_clk === 1'b0 && hl_clk === 1'b0 && pix_clk === 1'b0 && rr_clk === 1'b0);
+  endtask
+
+  task automatic clocks_run();
+    clocks_held = 1'b0;
+  endtask
+
   initial begin
     core_clk = 1'b0;
     #(1.0 + ($urandom % 4000) / 1000.0);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (!clocks_held || core_clk) core_clk = ~core_clk;
+    end
   end
 
   initial begin
     hl_clk = 1'b0;
     #(1.0 + ($urandom % 5000) / 1000.0);
-    forever #(HL_PERIOD / 2.0) hl_clk = ~hl_clk;
+    forever begin
+      #(HL_PERIOD / 2.0);
+      if (!clocks_held || hl_clk) hl_clk = ~hl_clk;
+    end
   end
 
   initial begin
     pix_clk = 1'b0;
     #(1.0 + ($urandom % 6000) / 1000.0);
-    forever #(PIX_PERIOD / 2.0) pix_clk = ~pix_clk;
+    forever begin
+      #(PIX_PERIOD / 2.0);
+      if (!clocks_held || pix_clk) pix_clk = ~pix_clk;
+    end
   end
 
   initial begin
     rr_clk = 1'b0;
     #(1.0 + ($urandom % 50000) / 1000.0);
-    forever #(RR_PERIOD / 2.0) rr_clk = ~rr_clk;
+    forever begin
+      #(RR_PERIOD / 2.0);
+      if (!clocks_held || rr_clk) rr_clk = ~rr_clk;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1934,6 +1959,85 @@ module rift_tcon_tb;
     wait_credits_settled(32);
   endtask
 
+  // rst_n with every clock stopped, in test mode, where every domain takes
+  // rst_n directly (design specification, section 2.2): the reset alone, with
+  // no clock edge, must clear every flop. Since the last reset the link has
+  // carried 42 words, whose Gray write pointer (63) has every bit set, and
+  // the decoder, with the panel running, has taken them all. A pointer synchronizer flop that kept
+  // its value would show either side a FIFO that is not empty after the
+  // release, and the host would get more than its 32 credits.
+  task automatic test_reset_stopped();
+    timing_t timing;
+    load_case(0, "frames");
+    if (error_count > 0) return;
+    timing = case_timing(0, 200);
+    power_up();
+
+    stage = "42 link words after reset";
+    program_timing(timing);
+    commit(1'b0);
+    stream_pos  = case_stream_base[0];
+    stream_end  = case_stream_base[0] + 42;
+    host_enable = 1'b1;
+    ctrl_write(0);
+    wait_credits_settled(32);
+    check_equal("link words sent since the reset", words_sent, 42);
+
+    stage = "test mode entry with every clock stopped";
+    clocks_stop();
+    #(5.0);
+    test_mode      = 1'b1;
+    pix_idle_check = 1'b0;
+    pix_idle_window++;
+
+    stage = "rst_n with every clock stopped";
+    #(5.0);
+    host_enable = 1'b0;
+    rst_n       = 1'b0;
+    host_reset_start();
+    map_truncate();
+    mon_armed         = 1'b0;
+    mon_synced        = 1'b0;
+    ctrl_value        = CTRL_PIX;
+    shadow            = TIMING_RESET;
+    timing_now        = TIMING_RESET;
+    timing_next_valid = 1'b0;
+    ring_checks       = 1'b0;
+    #(CHIP_RESET_NS);
+    rst_n                     = 1'b1;
+    link_in_reset             = 1'b0;
+    junk_since_chip_reset     = 0;
+    releases_since_chip_reset = 1;
+    junk_sent                 = 0;
+    uncredited_sent           = 0;
+    #(20.0);
+
+    stage = "credits after the release in test mode";
+    clocks_run();
+    repeat (300) @(posedge core_clk);
+    check_equal("credits held by the host after the release in test mode", host_credits, 32);
+    check_equal("first credits after the release in test mode", burst_count, 32);
+
+    stage = "test mode exit with every clock stopped";
+    clocks_stop();
+    #(5.0);
+    test_mode = 1'b0;
+    #(5.0);
+    clocks_run();
+
+    stage = "frames after rst_n";
+    chip_reset(CHIP_RESET_NS, 1'b0);
+    start_case(0, timing, 1'b0);
+    wait_mapped_done();
+    snapshot();
+    check_equal("STAT_FRAMES", stat[STAT_FRAMES], case_markers[0]);
+    check_equal("STAT_ERRORS", stat[STAT_ERRORS], 0);
+    check_equal("STAT_LATE", stat[STAT_LATE], 0);
+    check_equal("STAT_UNDERRUN", stat[STAT_UNDERRUN], 0);
+    check_equal("STAT_DROPPED", stat[STAT_DROPPED], 0);
+    wait_credits_settled(32);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
@@ -1967,6 +2071,7 @@ module rift_tcon_tb;
     else if (test_name == "reset_chip") test_reset_chip();
     else if (test_name == "reset_random") test_reset_random();
     else if (test_name == "test_mode") test_test_mode();
+    else if (test_name == "reset_stopped") test_reset_stopped();
     else fail($sformatf("unknown run %s", test_name));
     finish_run();
   end

@@ -90,6 +90,7 @@ module, Python 3 and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make early` | `signoff run --early` on the placed database |
 | `make cts route post-route eco gds image` | clock trees, route, post-route repair, the ECO stage on the routed database (`flow/eco.tcl`), sealed and filled GDS (kit metal fill, then `flow/fill.py`), layout picture |
 | `make views` | hand-off views (GDS, netlist, nominal SPEF, SDC of each mode, LEF, Liberty at each corner), each read back |
+| `make sync-probe` | the synchronizer reset probe of the bench (`tests/sync_probe/run.sh`): each synchronizer in turn with no reset on its second flop, against every bench run |
 | `make check-gds-corner check-bond-list` | the reserved corner in the final GDS, the bond list against the pad map |
 | `make signoff` | every stage, the views, the whole sign-off run, then the SPEF views of each corner and the skew, interface, floorplan, scan shift, four-state, GDS corner and bond list checks |
 | `make update-views` | copies the built small views into `views/`, after a signed-off build |
