@@ -75,8 +75,7 @@
       "+test=reset_chip",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
-      "+test=test_mode",
-      "+test=reset_stopped"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

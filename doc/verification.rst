@@ -166,19 +166,17 @@ others in the design specification.
        cycles that a synchronizer cleared by a soft reset bit would take to
        release. Every frame before and after matches, with every counter.
        ``scan_out`` is not checked here, because a scan-stitched netlist
-       drives the chain on it.
-     - 2.1, 2.3, 9, I 1
-   * - ``reset_stopped``
-     - ``rst_n`` of 100 ns with every clock stopped low, in test mode, where
-       every domain takes ``rst_n`` directly, so that the reset alone must
-       clear every flop. Before it the link has carried 42 words since the
-       power-up reset, whose Gray write pointer (63) has every bit set, and
-       the decoder, with the panel running, has read them all. After the
-       release the clocks run on in test mode and the host must get exactly
-       its 32 credits, in one run. Test mode then ends with the clocks
-       stopped, and after a reset of 100 ns in functional mode every frame
-       of the case and every counter matches.
-     - 2.2, 2.3, I 2.2
+       drives the chain on it. Then, after a reset of 100 ns in functional
+       mode, the link carries 42 words, whose Gray write pointer (63) has
+       every bit set, and the decoder, with the panel running, reads them
+       all. ``rst_n`` of 100 ns follows with every clock stopped low, in
+       test mode, where every domain takes ``rst_n`` directly, so that the
+       reset alone must clear every flop. After the release the clocks run
+       on in test mode and the host must get exactly its 32 credits, in one
+       run. Test mode then ends with the clocks stopped, and after a reset
+       of 100 ns in functional mode every frame of the case and every
+       counter matches.
+     - 2.1, 2.2, 2.3, 9, I 1, I 2.2
 
 In functional mode a soft reset bit is set in one ring frame and cleared in
 the next, so it stays set for 25 ring cycles (2.5 us). This is the shortest length that the
@@ -227,7 +225,7 @@ bounds.
 
 A lost reset on the second flop of a synchronizer cannot be seen at the
 pins while the clocks run through the reset: the flop takes the cleared
-first stage before the release. ``reset_stopped`` stops every clock for a
+first stage before the release. The run ``test_mode`` stops every clock for a
 reset in test mode, where the synchronizers are bypassed, so that such a
 flop keeps its value into the first cycle after the release. On the FIFO's
 write pointer the read side then sees words that were never written and
@@ -238,13 +236,14 @@ builds the bench with each of the RTL's 68 synchronizer instances in turn
 given a second flop without reset, runs every bench run of ``design.json``
 against each (seed 1), and fails if a run fails on the RTL as written or if
 one of the FIFO write pointer or read-ready synchronizers survives. Its run
-on the commit that added ``reset_stopped`` caught 8 of 68: the six write
-pointer bits and the read side's ready level by ``reset_stopped``, and the
+on the commit that added the reset with stopped clocks caught 8 of 68: the
+six write pointer bits and the read side's ready level by ``test_mode``, and the
 reset block's link synchronizer by ``reset_random`` (seed 2). The other 60
 survive every run, and are listed here as a weakness of the bench. No run
 or proof shows whether they are equivalent. From reading the RTL, not from
 a run: the link side's copy of the FIFO read pointer is read only once the
 read side's ready level has risen, two cycles after the release, and the
 slot progress, commit and snapshot synchronizers carry values that the
-reset clears on both sides. With ``reset_stopped`` left out of the runs the
-probe fails, since the write pointer synchronizers then survive.
+reset clears on both sides. The probe was seen to fail with the runs
+``workload``, ``reset_chip`` and a ``test_mode`` that had no reset with
+stopped clocks, since the write pointer synchronizers then survive.

@@ -1957,21 +1957,25 @@ module rift_tcon_tb;
     snapshot();
     check_counters(0, "after test mode");
     wait_credits_settled(32);
+
+    reset_with_clocks_stopped(timing);
   endtask
 
   // rst_n with every clock stopped, in test mode, where every domain takes
   // rst_n directly (design specification, section 2.2): the reset alone, with
-  // no clock edge, must clear every flop. Since the last reset the link has
-  // carried 42 words, whose Gray write pointer (63) has every bit set, and
-  // the decoder, with the panel running, has taken them all. A pointer synchronizer flop that kept
-  // its value would show either side a FIFO that is not empty after the
-  // release, and the host would get more than its 32 credits.
-  task automatic test_reset_stopped();
-    timing_t timing;
-    load_case(0, "frames");
-    if (error_count > 0) return;
-    timing = case_timing(0, 200);
-    power_up();
+  // no clock edge, must clear every flop. It follows a reset in functional
+  // mode and 42 link words, whose Gray write pointer (63) has every bit set,
+  // all taken by the decoder with the panel running. A pointer synchronizer
+  // flop that kept its value would show either side a FIFO that is not empty
+  // after the release, and the host would get more than its 32 credits. The
+  // case in slot 0 and its timing are those of the run that calls it.
+  task automatic reset_with_clocks_stopped(input timing_t timing);
+    int words_before;
+
+    stage = "rst_n before the 42 link words";
+    #(($urandom % 100000) / 10.0);
+    chip_reset(CHIP_RESET_NS, 1'b0);
+    words_before = words_sent;
 
     stage = "42 link words after reset";
     program_timing(timing);
@@ -1981,7 +1985,7 @@ module rift_tcon_tb;
     host_enable = 1'b1;
     ctrl_write(0);
     wait_credits_settled(32);
-    check_equal("link words sent since the reset", words_sent, 42);
+    check_equal("link words sent since the reset", words_sent - words_before, 42);
 
     stage = "test mode entry with every clock stopped";
     clocks_stop();
@@ -2071,7 +2075,6 @@ module rift_tcon_tb;
     else if (test_name == "reset_chip") test_reset_chip();
     else if (test_name == "reset_random") test_reset_random();
     else if (test_name == "test_mode") test_test_mode();
-    else if (test_name == "reset_stopped") test_reset_stopped();
     else fail($sformatf("unknown run %s", test_name));
     finish_run();
   end
