@@ -417,9 +417,11 @@ floors of 0.50 and 0.20 ns, and the scan inputs' hold insertion from 4.40
 and 2.00 to 3.40 and 1.55 ns with no route floor, since their worst hold
 path now enters its first flop with almost no route and the tester's 5 ns
 minimum input delay carries the hold. The tables give the re-derived
-shares, checked on the same parasitics after the change (outside
-``make signoff``, which had run with the earlier shares). The following
-table gives the shares and measured figures at the slow corner, in ns.
+shares. ``make signoff`` from a clean checkout of commit f0ea62d (run
+record "One-pass sign-off of release 1.0") then held every interface to
+them inside the sign-off pass and passed; each figure of the tables below
+appears in that run's interface check output. The following table gives the shares and measured figures at
+the slow corner, in ns.
 
 ============ ======= =================================== ========= ========
 Interface    Check   Shares (measured)                   Slack     Margin

@@ -9,17 +9,24 @@
 1 Release
 =========
 
-Release 1.0 of rift-tcon is the layout built from commit 0759499 (its flow
-is that of commit 2ee5675, and commits after it change only the record,
-documents and the pending list). The build and its runs are in the run
-record "Release 1.0 build". Sign-off's verdict on it is SIGNOFF PASS. The
-release run gave SIGNOFF PASS under the release bars. The project's list of sign-off
-items is empty (section 5).
+Release 1.0 of rift-tcon is the layout that ``make signoff`` built from a
+clean checkout of commit f0ea62d, with an empty build folder, in one pass
+(run record "One-pass sign-off of release 1.0"). Sign-off's verdict on it
+is SIGNOFF PASS, every check of the project passed in the same pass, and
+the release run on the same build gave SIGNOFF PASS under the release bars. The project's list
+of sign-off items is empty (section 5). Commits after f0ea62d change only
+run records and documents.
+
+The earlier release build of commit 0759499 (run record "Release 1.0
+build") was resumed from copied stages, and its interface share check
+passed only by hand; its flow, constraints and RTL are those of commit
+f0ea62d, and it gave the same figures and the same netlist.
 
 2 Runs
 ======
 
-All runs are on one build folder of a clean clone, built at 8 threads.
+All runs are on one build folder of a clean clone of commit f0ea62d, built
+at 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -27,30 +34,27 @@ All runs are on one build folder of a clean clone, built at 8 threads.
 
    * - Run
      - Result
-   * - ``make eco gds image views THREADS=8 VIEWS_THREADS=8``
-     - ECO stage converged in one round (setup +0.302 ns, hold +0.052 ns
-       on the flow's extraction); every view read back
    * - ``make signoff THREADS=8 VIEWS_THREADS=8 SIGNOFF_JOBS=14
        SIGNOFF="signoff run signoff/rift_tcon.toml --record"``
-     - sign-off: SIGNOFF PASS, 29 checks passed, lock, frozen, levels,
-       faults and record not applicable (the record because the run wrote
-       ``runs/signoff.csv``; the lock because the clone lies outside the
-       project's workspace, where ``signoff lock`` gave LOCK PASS). Own
-       checks: panel skew, floorplan, scan shift, four-state, GDS corner
-       and bond list pass; the interface share check fails (section 5), so
-       the target ended in failure
-   * - ``signoff run signoff/rift_tcon.toml --release -j 10 --out
-       build/signoff/release``, after ``runs/signoff.csv`` was committed
-       (commit afa5c5c)
+     - exit status 0 in 2 h 2 min. Every flow stage (the route stage's
+       full global route after GRT-0116 included), every view read back,
+       sign-off SIGNOFF PASS with 29 checks passed (lock, frozen, levels,
+       faults and record not applicable; the record because the run wrote
+       ``runs/signoff.csv``, equal to the committed file; the lock because
+       the clone lies outside the project's workspace, where ``signoff
+       lock`` gave LOCK PASS). Own checks: interface shares, panel skew,
+       floorplan, scan shift, four-state, GDS corner and bond list pass.
+   * - ``signoff run signoff/rift_tcon.toml --release -j 14 --out
+       build/signoff/release``
      - SIGNOFF PASS: 30 checks passed, the record among them (16 of 16
        items within 2% of the committed figures); lock, frozen, levels and
-       faults not applicable; DRC 1541 s, LVS 1633 s
+       faults not applicable; DRC 1165 s, LVS 1030 s
 
 3 Figures
 =========
 
-From sign-off on the release build (slacks in ns, mode ``func`` unless
-named):
+From sign-off in the ``make signoff`` run of section 2 (slacks in ns, mode
+``func`` unless named):
 
 =============================== =========================================
 Figure                          Value
@@ -78,40 +82,39 @@ and the LEF and Liberty models in OpenROAD. The small text views are
 committed under ``views/`` with their generator named at the top, and
 sign-off's ``rebuilt`` check holds them equal to the built ones. The
 large views are built, and the following table gives their sizes and
-SHA-256 checksums, as ``make view-sums`` (``flow/views_sums.sh``) printed
-them on the release build.
+SHA-256 checksums, as ``make signoff`` printed them on the build of
+section 2.
 
 =============================== ============ ==================================================================
 View                            Bytes        SHA-256
 =============================== ============ ==================================================================
-rift_tcon.gds                   124,046,582  08aac8cce252404b200554b00c934cf7d07e4399c37517b5cbdeb3f64954c216
+rift_tcon.gds                   124,046,582  8dc43ee414b0588ff4ac8319a0fab8773095955385035a9ba0621bce391d6262
 rift_tcon.v                     6,995,303    c74cddbfe7a77d1f0652a1f7a249fc51cfd83b3aa67d43ccf3e0185763072c8f
-rift_tcon.nom.spef              47,574,067   70965fbc4759407db5861325bc6bf402da6746c8c480484f8dc1ddc821bfd8f4
-rift_tcon.slow_1p08V_125C.spef  47,574,070   1a9d3cfea8dcc629759b1d68386eb63353c41fcb3e7c63a43f9e0a8d90742a1b
-rift_tcon.typ_1p20V_25C.spef    47,574,067   a35e3a8ab8cdc4ee0277e6a1dbd27c398c0fc1e9e1dad060ecc7313d8c26e475
-rift_tcon.fast_1p32V_m40C.spef  47,574,070   cd7fc9bb0545b21a49daebab47c2820ffcef3b768e6448d59512eef87bb529b6
+rift_tcon.nom.spef              47,574,067   7fb62db02ed58115cf87896f8810516b0c4ce615519ed2cb8b091494d9b3da14
+rift_tcon.slow_1p08V_125C.spef  47,574,070   30f43855d97788abf9966a574046e5991780b4d27f13b426bb512848864bc873
+rift_tcon.typ_1p20V_25C.spef    47,574,067   212f3927d23a584df6db1f688654f2ed55f29a50e6d4c9994e9364b5d379924f
+rift_tcon.fast_1p32V_m40C.spef  47,574,070   ddb88fb88a2b68335f6ec00f11cfbd216f8362ec1d26dcb8a9b3c3b12bf82ec6
 =============================== ============ ==================================================================
 
-The GDS and netlist sums were the same in both views runs of the build.
-The nominal SPEF's sum differed between them (0a5ee143... in the first),
-at the same size; the extraction writes the run's date into its header.
-The corner SPEF files are sign-off's own extraction.
+The netlist's sum equals that of the earlier build of commit 0759499. The
+GDS has the same size and another sum there (08aac8cc...): a scratch
+script (not in the repository) read both files record by record, and each
+of the 413 structures holds the same 1,924,962 elements in both, in
+another order, with other dates in the headers. The SPEF files carry the
+run's date in their headers. The corner SPEF files are sign-off's own
+extraction; the nominal one is the flow's.
 
 5 Open items
 ============
 
-The project's list of sign-off items is empty. In ``make signoff`` the
-interface share check failed on four shares of the budget sheets, with
-positive slack on every interface: the panel setup margin (-0.015 ns at
-the slow corner) and the hold route floors of the register ring input and
-the scan inputs (0.561 and 0.023 ns against 0.85 ns at the slow corner,
-0.225 and 0.018 ns against 0.30 ns at the fast one), which dated from an
-earlier build's trees. They were re-derived from this build's trees (budget
-sheets, section 9), and ``flow/interface_timing.tcl`` then passed on the
-same parasitics at both corners in both modes; that check ran by hand, not
-inside a ``make signoff``.
+The project's list of sign-off items is empty, and every check of the
+project passed in the ``make signoff`` of section 2.
 
 Noted and not open: the kit's extra DRC rules are not run (main rules and
-density are); one mutant of a synchronizer's reset survives; the nominal
-SPEF view is the flow's own extraction and the corner SPEF views are
-sign-off's.
+density are). The bench catches a lost reset on the second flop of the
+FIFO's write pointer and read-ready synchronizers; the synchronizer reset
+probe finds 60 other synchronizers whose lost reset no bench run shows,
+and they are not shown to be equivalent (rift-tcon verification plan,
+section 4). The route stage's incremental global route ends congested
+(GRT-0116) and the stage routes again in full; the cause was not looked
+into.

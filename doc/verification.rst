@@ -236,7 +236,7 @@ builds the bench with each of the RTL's 68 synchronizer instances in turn
 given a second flop without reset, runs every bench run of ``design.json``
 against each (seed 1), and fails if a run fails on the RTL as written or if
 one of the FIFO write pointer or read-ready synchronizers survives. Its run
-on the commit that added the reset with stopped clocks caught 8 of 68: the
+on commit f0ea62d caught 8 of 68: the
 six write pointer bits and the read side's ready level by ``test_mode``, and the
 reset block's link synchronizer by ``reset_random`` (seed 2). The other 60
 survive every run, and are listed here as a weakness of the bench. No run

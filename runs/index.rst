@@ -22,6 +22,7 @@ post_route        post-route  f3da3fd      +0.087    0.000    +0.038   0        
 frozen_outline    sign-off    ecab7d4      -0.061    -0.118   +0.047   0         0          41,939 / 1.018 mm2 cells
 signoff_model     sign-off    5692f63      met       n/a      -0.023   0         not read   FAIL: shift port skew, hold
 release           sign-off    0759499      +0.302    0.000    +0.052   0         0          41,491 / 1.009 mm2 cells
+one_pass          sign-off    f0ea62d      +0.302    0.000    +0.052   0         0          41,491 / 1.009 mm2 cells
 ================= =========== ============ ========= ======== ======== ========= ========== =======================
 
 The hold figure of eco_attempt was read before rerouting, and that run left
@@ -37,3 +38,7 @@ The run signoff_model is the first with the flow timed as sign-off times
 (run record "Flow timed as sign-off times, and one panel output drive"); its
 hold figure is the flow's after the post-route stage. The run release is
 release 1.0 (run record "Release 1.0 build"), with sign-off's figures.
+
+The run one_pass is ``make signoff`` from a clean checkout of commit
+f0ea62d in one pass (run record "One-pass sign-off of release 1.0"), with
+sign-off's figures; release 1.0 is its build.

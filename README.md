@@ -11,33 +11,29 @@ specification) and `doc/interface.rst` (rift-tcon interface specification).
 
 ![Layout of the whole die](doc/layout.png)
 
-The picture shows the whole die of the release build (commit 0759499; the
-flow is that of commit 2ee5675): the pad ring with its bond pads, the slot
+The picture shows the whole die as `make signoff` built it from a clean
+checkout of commit f0ea62d: the pad ring with its bond pads, the slot
 SRAMs in the west and east columns, the line-above SRAMs along the south,
 the standard cells between them and the reserved corner at the core's
 lower left.
 
 ## Targets and results
 
-The function figures come from sign-off's bench, coverage and mutant
-checks of the release build. The layout figures come from `make signoff`
-on the release build of commit 0759499 (run record
-`runs/2026-12-25_release.rst`, which says how the build was resumed). Sign-off's verdict on it was **SIGNOFF
-PASS** (29 checks passed; lock, frozen, levels, faults and record not
-applicable, the record because that run wrote it). The release run
-(`signoff run --release`) on the same build gave **SIGNOFF PASS** under the release bars (30 checks passed, record
-included; lock, frozen, levels and faults not applicable). The
-project's own interface share check failed on four shares that predated the
-built trees, with positive slack everywhere, so `make signoff` as a whole
-ended in failure; the shares were re-derived from the release build's trees
-(commit e7f4dd5) and the check then passed on the same parasitics.
+All figures come from one `make signoff` from a clean checkout of commit
+f0ea62d with an empty build folder (run record "One-pass sign-off of release 1.0", in `runs/`):
+every flow stage, the views, the whole sign-off run and the project's own
+checks, in one pass that ended with exit status 0. Sign-off's verdict was
+**SIGNOFF PASS** (29 checks passed; lock, frozen, levels, faults and record
+not applicable, the record because that run wrote `runs/signoff.csv`, which
+came out equal to the committed file). The release run (`signoff run
+--release`) on the same build gave **SIGNOFF PASS** under the release bars (30 checks passed, the record among them with 16 of 16 items within 2% of the committed figures; lock, frozen, levels and faults not applicable).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Decode throughput | at least 240 Mpixel/s | 240.0 Mpixel/s | sign-off bench |
 | Bench runs | all pass | 18 of 18 items pass | sign-off bench |
 | Line / branch coverage | at least 90% each | 98.0% / 98.5% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 100% in control | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100% (30 of 30), 100% in control (20 of 20) | sign-off mutants |
 | Cells | planned 31,000, limit 62,000 | 27,367 after synthesis, 41,491 placed | sign-off size |
 | core_clk setup, slow corner | met | +0.302 ns | sign-off slack |
 | Setup, typical and fast, and shift | met | +0.952, +0.894 ns; shift +9.171 ns or more | sign-off slack |
@@ -52,7 +48,7 @@ ended in failure; the shares were re-derived from the release build's trees
 | Power on the workload | | 114.5 mW (64.4 mW in the pads) | sign-off power |
 | Panel clock-to-data skew | at most 1.0 ns | slow lag 0.840 / lead 0.797 ns, fast 0.624 / 0.302 ns | `flow/panel_skew.tcl` on sign-off's parasitics |
 | Panel skew group | 150 ps (design review R3) | 0.153 ns routed; R3 closed on the 0.1 ns margin to the skew limit | ECO stage; `flow/panel_skew.tcl` |
-| Interface budgets | every share met at both corners | all shares met at both corners after re-deriving four from the built trees; least margin 0.053 ns (credit output) | `flow/interface_timing.tcl` on sign-off's parasitics |
+| Interface budgets | every share met at both corners | all shares met at both corners in both modes; least margin 0.053 ns (credit output) | `flow/interface_timing.tcl` on sign-off's parasitics |
 | Reserved corner | no shape below TopMetal1 | only TopMetal1, TopVia2 and TopMetal2 in the GDS, fill included | `flow/check_gds_corner.py` |
 | Bond list | 95 pads on LQFP-100, no crossing | pass, pins 22 to 26 open | `flow/check_bond_list.py` |
 | Scan chains | 2, balanced within 10% | 4,200 and 4,199 flops, shift simulation passes | `tests/scan_shift/run.sh` |
@@ -101,41 +97,38 @@ depends on a stamp of its sources' content, so a new checkout over a kept
 
 ## Status
 
-The figures above come from the release build of commit 0759499, whose
-flow equals that of commit 2ee5675; later commits change the record
-(`runs/signoff.csv`), documents, the pending list and four interface
-shares in `flow/interface_timing.tcl`, not the flow.
+The figures above come from the build of commit f0ea62d; later commits
+change only the run records and documents.
 
 Closed: the specification and interface, the design review table
-(`doc/design_review.rst`, R3 closed on the skew limit's margin), the pad map
-and bond list, the integration notes (`doc/integration.rst`), the reference
+(rift-tcon design review, R3 closed on the skew limit's margin), the pad map
+and bond list, the integration notes (rift-tcon integration notes), the reference
 model and its cases, the RTL (frozen), the bench, coverage and mutants, the
 constraints of both modes, and the flow from synthesis through an ECO stage
 on the routed database to a sealed and filled GDS on the frozen outline.
-Every sign-off check passes on the release build: setup, hold, electrical
-limits, clocks (port skew in mode shift included), DRC (main rules and
-density), LVS, equivalence, gate simulation, crossings, IR drop, power,
-routing, goals and the rebuilt views. The panel clock-to-data skew passes at
-both corners. Release 1.0 is recorded in `doc/release.rst`.
+`make signoff` from a clean checkout passes in one pass: every sign-off
+check (setup, hold, electrical limits, clocks with port skew in mode shift,
+DRC main rules and density, LVS, equivalence, gate simulation, crossings,
+IR drop, power, routing, goals, rebuilt views) and every own check
+(interface shares, panel skew, floorplan, scan shift, four-state, reserved
+corner, bond list). Release 1.0 is recorded in rift-tcon release 1.0, in `doc/`.
 
-Open: nothing in `signoff/pending`. The interface share check passed only
-after four shares were re-derived, on the same build's parasitics and
-outside the `make signoff` run, which had failed on them; no `make signoff`
-has run with the re-derived shares, and none has run in one pass from a
-clean checkout of the head commit (the release build was resumed).
+Open: nothing in `signoff/pending`.
 
 Noted, not open in sign-off:
 
 - DRC runs the main rules and density, as a release does above 10,000
   cells; the kit's extra rules are left out (`signoff/rift_tcon.toml`).
-- One mutant survives: a lost reset on a FIFO pointer synchronizer's second
-  stage, which every reset clears before release, so no test at the pins
-  can see it.
+- The synchronizer reset probe (`make sync-probe`) takes the reset off each
+  synchronizer's second flop in turn: the bench catches 8 of 68 (the FIFO
+  write pointer and read-ready synchronizers, and one reset synchronizer).
+  The other 60 survive every run and are not shown to be equivalent
+  (rift-tcon verification plan, section 4).
 - The flow reads the flow platform's LEF views and standard-cell Liberty
   of the kit (as sign-off's timing does); pad and SRAM Liberty come from
   the kit itself.
 - The lock check is not applicable in a build clone outside the project's
   workspace; `signoff lock` run in the workspace gave LOCK PASS.
-- The release build was resumed: its stages up to detailed placement were
-  copied from a build with the same inputs (run record
-  `runs/2026-12-25_release.rst`).
+- The route stage's incremental global route ends congested (GRT-0116) at
+  the same point in both builds of these inputs (commits 0759499 and f0ea62d); the stage then routes the
+  whole design globally again and goes on. The cause was not looked into.
