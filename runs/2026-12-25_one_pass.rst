@@ -35,8 +35,11 @@ and the project's own checks. A release run followed on the same build.
   release build (commit 2ee5675 for the flow, e7f4dd5 for the interface
   shares).
 
-A build at commit 9bea671 was started and stopped in its route stage when
-the CI run of that commit failed the design check; it decided nothing.
+Builds at commit c1e8b72 and at commit 9bea671 were started and stopped in
+their route stages, the first when the bench changed and the second when
+the CI run of commit 9bea671 failed the design check. Their tree stages
+ended with the same hold figure in mode shift at the fast corner as this
+run (+0.069 ns); they decided nothing else.
 
 3 Run
 =====
