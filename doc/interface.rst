@@ -68,8 +68,9 @@ chip's link and FIFO are out of reset it grants 32 credits in 32 successive
 cycles, and then one credit for each word that the decoder has taken from the
 FIFO. The host must stop sending before the ring frame that sets
 ``LINK_RST`` or ``DEC_RST`` and set its credit count to zero once that frame
-has ended, since credits can still arrive while the frame is sent. While the
-link is in reset ``hl_credit`` is 0 and words are neither taken nor counted.
+has ended, since credits can still arrive while the frame is sent. While
+``rst_n``, ``LINK_RST`` or ``DEC_RST`` holds the link in reset, ``hl_credit``
+is 0 and words are neither taken nor counted.
 A word uses only credits granted at edges before the edge that captures it,
 so a word sent at the edge of its own credit is discarded and counted.
 
@@ -88,8 +89,8 @@ word can be written into a FIFO side that is still being cleared.
 falling edge, and the panel samples them on its rising edge, in the middle of
 the eye. At the pins they are valid from 5.2 ns before a rising edge of
 ``pnl_clk`` to the edge itself, and each output changes within 1.0 ns of the
-falling edge of ``pnl_clk``, rising and falling data alike. ``pnl_clk`` stops
-low while the pixel domain is in reset.
+falling edge of ``pnl_clk``, rising and falling data alike. ``pnl_clk`` ends
+its high phase and then stays low while the pixel domain is in reset.
 
 3.2 Frame
 ---------
@@ -114,10 +115,12 @@ sync lines        V_SYNC     6
 back porch lines  V_BACK     26
 ================= ========== ===============
 
+``rst_n`` sets the timing in effect and the committed bank to these values.
 After the release of ``PIX_RST`` or ``rst_n`` the timing generator starts at
 the first pair of the vertical front porch, which is a panel frame start. In
 reset the outputs are idle: ``pnl_de`` and ``pnl_data`` are 0 and both syncs
-are at their inactive level from the first pix_clk edge in reset.
+are at the inactive level of the polarity in effect, which ``rst_n`` sets to
+0x0001, from the first pix_clk edge in reset.
 ``pnl_data`` is 0 whenever ``pnl_de`` is 0.
 
 During a chunk that the decoder has not written in time (an underrun) the
@@ -141,13 +144,14 @@ Bits   Width Content
 9-24   16    data, most significant bit first
 ====== ===== ===============================================
 
-The next frame may start in the cycle after the last data bit. In a write
-frame the data come on ``rr_din`` and the write takes effect at the edge that
-samples the last data bit. In a read frame ``rr_din`` is ignored during the
-data bits, and ``rr_dout`` carries data bit 15 - i in the cycle of frame bit
-9 + i, registered on the rising edge that samples frame bit 9 + i - 1. The
-register is read at the edge that samples the last address bit. ``rr_dout``
-is 0 outside the data bits of a read frame.
+The next frame may start in the cycle after the last data bit. After ``rst_n``
+rises, the first start bit may be sampled at the fourth rising edge of
+``rr_clk``. In a write frame the data come on ``rr_din`` and the write takes
+effect at the edge that samples the last data bit. In a read frame ``rr_din``
+is ignored during the data bits, and ``rr_dout`` carries data bit 15 - i in
+the cycle of frame bit 9 + i, registered on the rising edge that samples frame
+bit 9 + i - 1. The register is read at the edge that samples the last address
+bit. ``rr_dout`` is 0 outside the data bits of a read frame.
 
 4.2 Register map
 ----------------
@@ -186,17 +190,19 @@ Address Name             Access Reset     Content
 0x2A    STAT_DROPPED     R      0         link words without a credit
 ======= ================ ====== ========= ==========================================
 
-Configuration registers (0x08 to 0x10) read back the shadow value. Bits
-above a register's range read 0 and are not stored. A value outside the
-stated range gives an undefined picture but never stops the chip.
-A porch or sync length of 0 acts as 1024, and bit 0 of ``H_ACTIVE`` is
-ignored. ``STAT_BLOCKS`` counts decoded and padding blocks. ``STAT_FRAMES``
-counts frames that the decoder joined and wrote to their end, padded ones
-included. A write to ``SNAP`` while ``SNAP_PENDING`` is 1 is ignored. While a
-snapshot is pending, the counters of a domain that has not yet acknowledged
-read 0, and those of the other domains read their new snapshot. ``COMMIT``
-and ``SNAP`` read 0, and ``COMMIT_REFUSED`` clears only when 1 is written to
-it.
+Configuration registers (0x08 to 0x10) read back the shadow value. Bits above
+a register's range read 0 and are not stored. A value outside the stated range
+gives an undefined picture but never stops the chip. A horizontal porch or
+sync length of 0 acts as 1024 pairs, and a vertical one as 2048 lines. Bit 0
+of ``H_ACTIVE`` is ignored. ``STAT_BLOCKS`` counts decoded and padding blocks.
+``STAT_FRAMES`` counts frames that the decoder joined and wrote to their end,
+padded ones included. A frame abandoned by ``LINK_RST`` or ``DEC_RST`` is
+counted in no counter. ``SNAP_PENDING`` clears within 3 rr_clk cycles after
+the ``SNAP`` frame. A write to ``SNAP`` while ``SNAP_PENDING`` is 1 is
+ignored. While a snapshot is pending, the counters of a domain that has not
+yet acknowledged read 0, and those of the other domains read their new
+snapshot. ``COMMIT`` and ``SNAP`` read 0, and ``COMMIT_REFUSED`` clears only
+when 1 is written to it.
 
 4.3 Commit
 ----------
@@ -205,10 +211,10 @@ A commit copies the shadow configuration into the committed bank at the edge
 that samples the last bit of the ``COMMIT`` frame and sets ``COMMIT_PENDING``.
 The pixel domain applies the bank at its next frame start, and the core domain
 applies the picture width and height at that same frame start.
-``COMMIT_PENDING`` clears a few cycles of each clock later. A shadow write
-after ``COMMIT`` changes only the shadow and goes into the next commit. A
-``COMMIT`` while ``COMMIT_PENDING`` is 1 is refused, leaves the bank as it is
-and sets ``COMMIT_REFUSED``.
+``COMMIT_PENDING`` clears within 4 rr_clk cycles after that frame start. A
+shadow write after ``COMMIT`` changes only the shadow and goes into the next
+commit. A ``COMMIT`` while ``COMMIT_PENDING`` is 1 is refused, leaves the bank
+as it is and sets ``COMMIT_REFUSED``.
 
 5 Shared resources
 ==================

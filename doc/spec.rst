@@ -80,8 +80,8 @@ Reset       Clears                                           Other domains
 rst_n       everything, counters and configuration included
 LINK_RST    link capture, credit return, both FIFO sides,    the decoder abandons its frame and waits for
             unpacker and frame control                       the next frame start marker
-DEC_RST     decoder and unpacker, both FIFO sides, credit    the panel runs on and counts underruns until the
-            return                                           decoder joins again at a panel frame start
+DEC_RST     link capture, credit return, both FIFO sides,    the panel runs on and counts underruns until the
+            unpacker, frame control and decoder              decoder joins again at a panel frame start
 PIX_RST     timing generator and slot read side              the decoder stalls on slot space, then abandons
                                                              its frame and joins at the next panel frame start
 =========== ================================================ ==============================================
@@ -246,7 +246,9 @@ for a width of W pixels, 2611 words (8.16 bits per pixel) at 1920. A block row
 counts the words from the one that holds its first bit to the one that holds
 its last, stuffing words included and marker words not, so neighbouring rows
 can share a word. This leaves 3.4% of the link for the credit round trip and
-for phase between the link and the panel.
+for phase between the link and the panel. The rate is given for the standard
+timing. With shorter lines, or at a width of 32, where a chunk is the whole
+line, chunks can be late and count as underruns.
 
 3.6 Frame errors
 ----------------
@@ -266,23 +268,28 @@ syntax error or invalid marker  STAT_ERRORS    the unpacker discards words up to
 A syntax error is mode 11, k above 8, q above 8 in midpoint mode, or a vector
 out of range. Mode 11 is found after its two bits and the other errors once
 the whole header has arrived. The block with the error is written as padding.
-When a frame start marker cuts a block, the columns whose bits arrived before
-the marker are kept (the header goes with column 0) and padding starts at the
-first column that is not complete. An invalid marker found while the unpacker
-discards words between frames is also counted in ``STAT_ERRORS``. Excess words
-after the last block of a frame are discarded and the frame is counted once in
-``STAT_LONG``. A panel frame start that finds the decoder still inside a frame
-ends that frame without padding. The frame is counted in ``STAT_LATE``, and
-the unpacker discards words up to the next frame start marker.
+When a frame start marker or an invalid marker cuts a block, the columns whose
+bits arrived before the marker are kept (the header goes with column 0) and
+padding starts at the first column that is not complete. An invalid marker
+found while the unpacker discards words between frames is also counted in
+``STAT_ERRORS``. Excess words after the last block of a frame are discarded
+and the frame is counted once in ``STAT_LONG``. A panel frame start that finds
+the decoder still inside a frame ends that frame without padding. The frame is
+counted in ``STAT_LATE``, and the unpacker discards words up to the next frame
+start marker.
 
 No column is issued in the cycle of a panel frame start, so a frame is
 complete only if its last column was issued before that cycle. A frame start
 during padding ends the padded frame as late, and if the next frame start
-marker has already arrived the decoder joins the new panel frame at once. A
-second frame start marker while a frame waits to join drops the waiting frame
-and counts it in ``STAT_SHORT``. ``STAT_BLOCKS`` counts a block at its last
-column, and ``STAT_BUSY`` counts every issued column, so a frame abandoned in
-the middle of a block leaves ``STAT_BUSY`` short of a multiple of 8.
+marker has already arrived the decoder joins the new panel frame at once.
+After any other late frame the next frame joins a later panel frame start, and
+a late frame is not counted in ``STAT_LONG``. While a frame waits to join, the
+unpacker holds up to 12 of its payload words. A frame start or invalid marker
+after no more than 12 payload words drops the waiting frame (``STAT_SHORT`` or
+``STAT_ERRORS``), and a later one ends the frame after its join.
+``STAT_BLOCKS`` counts a block at its last column, and ``STAT_BUSY`` counts
+every issued column, so a frame abandoned in the middle of a block leaves
+``STAT_BUSY`` short of a multiple of 8.
 
 4 Decoder
 =========
@@ -461,14 +468,17 @@ decoder has written it, and then reads the slot as it stands. The decoder
 stalls at issue until the chunk of its next column is free.
 
 The timing generator fetches a slot word four cycles before the pins and
-checks each chunk at its first word. A chunk counts as read when its last
-word is in the read registers. The core takes the read base and applies the
-picture size in the same cycle that it raises its frame start pulse, and the
-decoder's join follows one cycle later. The write base is taken 7 core cycles
-after the join, when any column still in flight from an abandoned frame has
-been written, and the join toggle flips one cycle after that. A frame that
-the decoder does not join counts W/32 underruns for each of its lines, so at
-1920 x 1200 the 16-bit ``STAT_UNDERRUN`` wraps within one frame.
+checks each chunk at its first word. A chunk counts as read when its last word
+is in the read registers. The core raises its frame start pulse 2 or 3 core
+cycles after the pix_clk edge that ends the first cycle of vertical blanking,
+3 pix_clk cycles before that cycle's pair is driven at the pins. The core
+takes the read base and applies the picture size in the same cycle that it
+raises its frame start pulse, and the decoder's join follows one cycle later.
+The write base is taken 7 core cycles after the join, when any column still in
+flight from an abandoned frame has been written, and the join toggle flips one
+cycle after that. A frame that the decoder does not join counts W/32 underruns
+for each of its lines, so at 1920 x 1200 the 16-bit ``STAT_UNDERRUN`` wraps
+within one frame.
 
 7 Configuration and commit
 ==========================
