@@ -294,7 +294,7 @@ check-bond-list: flow/pads.txt flow/pad_doc.py flow/check_bond_list.py rtl/rift_
 SIGNOFF      := signoff run signoff/rift_tcon.toml
 SIGNOFF_JOBS := 14
 
-.PHONY: model-test cases check-cases function full-drc early four-state sync-probe scan-shift flow-ci ci clean-flow
+.PHONY: model-test cases check-cases function full-drc early four-state reset-domains sync-probe scan-shift flow-ci ci clean-flow
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
@@ -371,6 +371,10 @@ early: placed
 four-state:
 	tests/four_state/run.sh
 
+# Every asynchronous reset comes from rst_n or from a flop of its own clock.
+reset-domains:
+	tests/reset_domains/run.sh
+
 # Which bench runs catch a synchronizer whose second flop has no reset.
 sync-probe:
 	tests/sync_probe/run.sh
@@ -382,7 +386,7 @@ scan-shift: $(FLOW_DIR)/9_detail_place.odb
 # Flow through placement with the floorplan and scan check, for CI.
 flow-ci: placed check-floorplan
 
-ci: model-test check-cases four-state function flow-ci early
+ci: model-test check-cases four-state reset-domains function flow-ci early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

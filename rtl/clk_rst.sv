@@ -51,31 +51,25 @@ module clk_rst (
   );
 
   // --------------------------------------------------------------------------
-  // Assertion sources
+  // Soft reset requests
   // --------------------------------------------------------------------------
 
-  // The soft reset bits are scan flops, so test_mode masks them to keep
-  // every synchronizer's clear under the control of rst_n alone.
-  logic link_clear_n;
-  logic dec_clear_n;
-  logic pix_clear_n;
+  // Each run bit is 0 while its CTRL bit is set. test_mode holds them at 1,
+  // so the soft resets act on nothing in test mode and leave no reset pulse
+  // behind when test mode ends.
+  logic link_run;
+  logic dec_run;
+  logic pix_run;
 
-  assign link_clear_n = rst_n & (test_mode | ~(ctrl_link_rst | ctrl_dec_rst));
-  assign dec_clear_n  = rst_n & (test_mode | ~ctrl_dec_rst);
-  assign pix_clear_n  = rst_n & (test_mode | ~ctrl_pix_rst);
+  assign link_run = test_mode | ~ctrl_link_rst;
+  assign dec_run  = test_mode | ~ctrl_dec_rst;
+  assign pix_run  = test_mode | ~ctrl_pix_rst;
 
   // --------------------------------------------------------------------------
-  // Synchronized release
+  // Register ring
   // --------------------------------------------------------------------------
 
   logic rr_release_n;
-  logic hl_chip_release_n;
-  logic hl_link_release_n;
-  logic core_chip_release_n;
-  logic core_stream_release_n;
-  logic core_dec_release_n;
-  logic pix_chip_release_n;
-  logic pix_release_n;
 
   sync_2ff u_rr_sync (
     .clk   (rr_clk),
@@ -84,19 +78,15 @@ module clk_rst (
     .q     (rr_release_n)
   );
 
-  sync_2ff u_hl_chip_sync (
-    .clk   (hl_clk),
-    .rst_n (rst_n),
-    .d     (1'b1),
-    .q     (hl_chip_release_n)
-  );
+  // --------------------------------------------------------------------------
+  // Core domain
+  // --------------------------------------------------------------------------
 
-  sync_2ff u_hl_link_sync (
-    .clk   (hl_clk),
-    .rst_n (link_clear_n),
-    .d     (1'b1),
-    .q     (hl_link_release_n)
-  );
+  logic core_chip_release_n;
+  logic core_link_run;
+  logic core_dec_run;
+  logic core_stream_release_n;
+  logic core_dec_release_n;
 
   sync_2ff u_core_chip_sync (
     .clk   (core_clk),
@@ -105,19 +95,63 @@ module clk_rst (
     .q     (core_chip_release_n)
   );
 
-  sync_2ff u_core_stream_sync (
+  sync_2ff u_core_link_sync (
     .clk   (core_clk),
-    .rst_n (link_clear_n),
-    .d     (1'b1),
-    .q     (core_stream_release_n)
+    .rst_n (rst_n),
+    .d     (link_run),
+    .q     (core_link_run)
   );
 
   sync_2ff u_core_dec_sync (
     .clk   (core_clk),
-    .rst_n (dec_clear_n),
-    .d     (1'b1),
-    .q     (core_dec_release_n)
+    .rst_n (rst_n),
+    .d     (dec_run),
+    .q     (core_dec_run)
   );
+
+  // Both resets of DEC_RST come from the one synchronized bit, so they
+  // assert and release at the same core_clk edge.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_stream_release_n <= 1'b0;
+      core_dec_release_n    <= 1'b0;
+    end else begin
+      core_stream_release_n <= core_link_run & core_dec_run;
+      core_dec_release_n    <= core_dec_run;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Link domain
+  // --------------------------------------------------------------------------
+
+  logic hl_chip_release_n;
+  logic hl_link_release_n;
+
+  sync_2ff u_hl_chip_sync (
+    .clk   (hl_clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (hl_chip_release_n)
+  );
+
+  // The link side follows the core stream reset through a synchronizer, so
+  // the FIFO read side is always in reset before the write pointer clears
+  // and never sees that pointer jump. The read pointer's extra stage in the
+  // FIFO covers the other direction.
+  sync_2ff u_hl_link_sync (
+    .clk   (hl_clk),
+    .rst_n (rst_n),
+    .d     (core_stream_release_n),
+    .q     (hl_link_release_n)
+  );
+
+  // --------------------------------------------------------------------------
+  // Pixel domain
+  // --------------------------------------------------------------------------
+
+  logic pix_chip_release_n;
+  logic pix_release_n;
 
   sync_2ff u_pix_chip_sync (
     .clk   (pix_clk),
@@ -128,8 +162,8 @@ module clk_rst (
 
   sync_2ff u_pix_sync (
     .clk   (pix_clk),
-    .rst_n (pix_clear_n),
-    .d     (1'b1),
+    .rst_n (rst_n),
+    .d     (pix_run),
     .q     (pix_release_n)
   );
 

@@ -87,6 +87,7 @@ module hl_fifo (
 
   logic [5:0] wr_gray_core;
   logic [5:0] rd_gray;
+  logic [5:0] rd_gray_sync;
   logic [5:0] rd_gray_hl;
 
   for (genvar i = 0; i < 6; i++) begin : g_pointer_sync
@@ -101,8 +102,20 @@ module hl_fifo (
       .clk   (hl_clk),
       .rst_n (rst_hl_link_n),
       .d     (rd_gray[i]),
-      .q     (rd_gray_hl[i])
+      .q     (rd_gray_sync[i])
     );
+  end
+
+  // The stream reset clears rd_gray and read_ready at the same edge, and the
+  // link side runs on until its own reset follows. The pointer therefore
+  // takes one stage more than the ready bit, so a cleared or torn pointer
+  // reaches the credit return only once ready has stopped it.
+  always_ff @(posedge hl_clk or negedge rst_hl_link_n) begin
+    if (!rst_hl_link_n) begin
+      rd_gray_hl <= 6'd0;
+    end else begin
+      rd_gray_hl <= rd_gray_sync;
+    end
   end
 
   assign rd_count_hl = gray_to_binary(rd_gray_hl);

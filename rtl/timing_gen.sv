@@ -313,17 +313,27 @@ module timing_gen (
     end
   end
 
+  // A new polarity is loaded two cycles before the delayed syncs of its
+  // frame start reach the output registers, so it is delayed to meet them.
+  // The delay is reset with the polarity in effect, so that the syncs take
+  // the reset polarity from the first edge under rst_n.
+  always_ff @(posedge pix_clk or negedge rst_pix_chip_n) begin
+    if (!rst_pix_chip_n) begin
+      pol_delay[0] <= 2'b01;
+      pol_delay[1] <= 2'b01;
+    end else begin
+      pol_delay[0] <= sync_pol;
+      pol_delay[1] <= pol_delay[0];
+    end
+  end
+
   // The sync registers have no asynchronous reset, because a set flop maps to
   // a reset flop and an inverter in front of the pad. In reset the delayed
   // syncs are held inactive, so the first pix_clk edge drives the inactive
   // level of the polarity in effect. pnl_clk is stopped by then.
-  // A new polarity is loaded two cycles before the delayed syncs of its
-  // frame start reach the output registers, so it is delayed to meet them.
   always_ff @(posedge pix_clk) begin
-    pol_delay[0] <= sync_pol;
-    pol_delay[1] <= pol_delay[0];
-    pnl_hs       <= hs_delay[2] ^ ~pol_delay[1][0];
-    pnl_vs       <= vs_delay[2] ^ ~pol_delay[1][1];
+    pnl_hs <= hs_delay[2] ^ ~pol_delay[1][0];
+    pnl_vs <= vs_delay[2] ^ ~pol_delay[1][1];
   end
 
   // ==========================================================================
