@@ -11,6 +11,7 @@
     "rtl/clk_rst.sv",
     "rtl/hl_rx.sv",
     "rtl/hl_fifo.sv",
+    "rtl/stream_buf.sv",
     "rtl/reg_ring.sv",
     "rtl/unpacker.sv",
     "rtl/blk_setup.sv",

@@ -65,10 +65,11 @@ cycle after it has seen a credit.
 
 The host holds no credit after ``rst_n``, ``LINK_RST`` or ``DEC_RST``. Once the
 chip's link and FIFO are out of reset it grants 32 credits in 32 successive
-cycles, and then one credit for each word that the decoder has taken from the
-FIFO. The host must stop sending before the ring frame that sets
-``LINK_RST`` or ``DEC_RST`` and set its credit count to zero once that frame
-has ended, since credits can still arrive while the frame is sent. While
+cycles, and then one credit for each word that has left the FIFO for the
+chip's 1024-word stream buffer. The host must stop sending before the ring frame that sets
+``LINK_RST`` or ``DEC_RST`` and set its credit count to zero at the first
+``rr_clk`` rising edge after the frame, since credits can still arrive until
+then. While
 ``rst_n``, ``LINK_RST`` or ``DEC_RST`` holds the link in reset, ``hl_credit``
 is 0 and words are neither taken nor counted.
 A word uses only credits granted at edges before the edge that captures it,

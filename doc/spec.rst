@@ -37,6 +37,7 @@ Block rows per frame   600                   at a height of 1200
 Search range R         64 columns            ``SEARCH_RANGE``, 16 to 64 in steps of 8
 Colour history         32 entries            24 bits each
 Host FIFO              32 words              12 bits each
+Stream buffer          1024 words            two words per SRAM word
 Line slots             3                     one panel line each
 Slot chunk             32 pixels             60 chunks per line at 1920
 ====================== ===================== =======================================
@@ -70,9 +71,17 @@ selects core_clk, which then runs at 40 ns.
 
 ``rst_n`` asserts asynchronously and is released in each domain by that
 domain's two-flop synchronizer. The register ring's ``CTRL`` register holds
-three soft resets. A soft reset bit asserts its reset asynchronously in every
-domain that it clears and is released through the same synchronizers when the
-bit is written back to 0. The following table gives the scope of each reset.
+three soft resets. A soft reset bit enters every domain that it clears
+through a two-flop synchronizer of that domain, so the reset asserts and
+releases at that domain's clock edges and never clears a flop between them.
+Counted from the rr_clk edge that samples the last data bit of the ``CTRL``
+frame, the core reset asserts at the third core_clk edge and the pixel reset
+at the second pix_clk edge, one edge later after a metastable first stage.
+The link reset follows the core reset through a synchronizer of its own and
+asserts two or three hl_clk edges after it, at most 63.3 ns after the rr_clk
+edge, so the FIFO's read side is always in reset before its write pointer
+clears. Release takes the same paths when the bit is written back to 0. The
+following table gives the scope of each reset.
 
 =========== ================================================ ==============================================
 Reset       Clears                                           Other domains
@@ -99,10 +108,11 @@ false acknowledge in another.
 * the status counters and their snapshots.
 
 The host must stop sending before the ring frame that sets ``LINK_RST`` or
-``DEC_RST``, and set its credit count to zero once that frame has ended,
+``DEC_RST``, and set its credit count to zero at the first rr_clk edge after
+that frame,
 because the FIFO and the credit return are cleared (section 5.2). Credits can
 still arrive during the 2.5 us of the frame, and ``hl_credit`` stays 0 from
-the end of the frame until the reset is released. After the release the host
+the first rr_clk edge after the frame until the reset is released. After the release the host
 waits for new credits.
 
 ``CTRL`` resets to ``PIX_RST`` = 1, so the panel outputs stay idle after
@@ -114,8 +124,9 @@ power-up until software has written the panel timing and cleared
 
 ``rst_n`` must be low for at least 100 ns, which covers one period of every
 clock, so that every reset synchronizer sees it. A soft reset bit must stay
-set for at least 300 ns. This covers two periods of rr_clk, the slowest clock
-that it crosses, and every handshake that the reset clears (section 6.3). Two
+set for at least 300 ns. This covers the assertion in every domain (at most
+63.3 ns for the link) and every handshake that the reset clears (section
+6.3). Two
 successive ring frames are 2.5 us apart, so this minimum is always met when
 the bit is set in one frame and cleared in the next.
 
@@ -246,7 +257,23 @@ for a width of W pixels, 2611 words (8.16 bits per pixel) at 1920. A block row
 counts the words from the one that holds its first bit to the one that holds
 its last, stuffing words included and marker words not, so neighbouring rows
 can share a word. This leaves 3.4% of the link for the credit round trip and
-for phase between the link and the panel. The rate is given for the standard
+for phase between the link and the panel.
+
+The bound holds for any mix of block sizes because the link never waits for
+the decoder. The decoder spends 8 core cycles on every block, in which the
+link carries 80 bits, so during a run of small blocks the link runs ahead and
+its words wait in the stream buffer (section 5.3). The longest such run that
+the bound allows is 165 blocks of 6 bits (midpoint with q = 8) in a block row
+whose other 75 blocks have 400 bits each (2583 words). Its 1320 core cycles
+carry 1100 link words, of which the decoder takes 83, so 1017 words wait. The
+stream buffer holds 1024 words, and the FIFO, the output queue and the bit
+buffer hold 51 more.
+
+Words that wait must later enter the decoder faster than the link delivers
+them, so the unpacker takes up to two words per cycle. A block of b bits
+then enters in b / 24 cycles and is issued in 8, so the row above needs
+165 x 8 + 75 x 17 = 2595 core cycles (21.6 us) of the 27.01 us of two
+lines, against 3870 cycles (32.3 us) at one word per cycle. The rate is given for the standard
 timing. With shorter lines, or at a width of 32, where a chunk is the whole
 line, chunks can be late and count as underruns.
 
@@ -304,6 +331,7 @@ Unit          Function
 ============= ===================================================================
 hl_rx         capture flops beside the link pads, credit check, FIFO write, credit return
 hl_fifo       32 x 12-bit flop FIFO with Gray pointers between hl_clk and core_clk
+stream_buf    1024-word buffer of link words in one two-port SRAM, output queue
 unpacker      stuffing and marker removal, bit buffer, barrel shifter, block
               and column field extraction, frame control, issue of one column per cycle
 blk_setup     mode, vector and quantizer per block, palette lookup
@@ -398,8 +426,33 @@ The chip grants credits by pulses on ``hl_credit``, one credit per hl_clk
 cycle in which it is 1. The host starts from zero credits after every reset
 that clears the FIFO. Once both FIFO sides are out of reset the link returns
 32 credits in 32 successive cycles, and after that one credit for every word
-that the unpacker has read. The round trip from a read to a new word at the
-FIFO is about 15 hl_clk cycles, well inside the 32 credits.
+that the stream buffer has taken from the FIFO. The round trip from a read to
+a new word at the FIFO is about 16 hl_clk cycles, well inside the 32 credits.
+
+5.3 Stream buffer
+-----------------
+
+``stream_buf`` takes one word per core cycle from the head of the FIFO while
+it has room, and hands up to two words per cycle to the unpacker in order
+through a six-word output queue whose two oldest entries are registers. It
+stores two words in each word of one ``RM_IHPSG13_2P_512x32_c2_bm_bist`` SRAM, the older word in bits 23 to 12,
+with both ports on core_clk. A word waits in a pending register for its
+partner. While the SRAM holds no word, with no read in flight, the pending
+word moves straight to the output queue, so a word that arrives alone is not
+held back and the buffer adds two cycles to the path from the FIFO to the
+unpacker. An SRAM word is read only when the queue has room for both its
+words beside any read in flight, and it lands in the queue in the next
+cycle, so the SRAM can be read in every cycle. Each SRAM word is written
+and read at different edges, so the two ports never meet on one address. The
+buffer holds 1024 words in the SRAM, 6 in the queue and 1 pending. Its
+pointers and counts are cleared with the core side of the FIFO by ``rst_n``,
+``LINK_RST`` and ``DEC_RST``, and the words in it are then lost like those in
+the FIFO. ``PIX_RST`` leaves them in place, so the decoder goes on with them
+when it joins again.
+
+The unpacker removes stuffing and markers from both words of a cycle. Its
+word stage holds two payload words, one payload word or one marker, so frame
+control sees every marker alone.
 
 6 Line slots and frame alignment
 ================================

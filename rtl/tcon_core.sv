@@ -151,6 +151,10 @@ module tcon_core #(
   logic        fifo_rd_valid;
   logic [11:0] fifo_rd_data;
   logic        fifo_rd_pop;
+  logic [1:0]  stream_count;
+  logic [11:0] stream_first;
+  logic [11:0] stream_second;
+  logic [1:0]  stream_pop;
 
   hl_rx u_hl_rx (
     .hl_clk        (hl_clk_root),
@@ -182,6 +186,19 @@ module tcon_core #(
     .rd_valid          (fifo_rd_valid),
     .rd_data           (fifo_rd_data),
     .rd_pop            (fifo_rd_pop)
+  );
+
+  stream_buf u_stream_buf (
+    .core_clk          (core_clk),
+    .rst_core_stream_n (rst_core_stream_n),
+    .scan_en           (scan_en),
+    .in_valid          (fifo_rd_valid),
+    .in_data           (fifo_rd_data),
+    .in_pop            (fifo_rd_pop),
+    .out_count         (stream_count),
+    .out_first         (stream_first),
+    .out_second        (stream_second),
+    .out_pop           (stream_pop)
   );
 
   // ----------------------------------------------------------------------------
@@ -216,9 +233,10 @@ module tcon_core #(
     .rst_core_stream_n (rst_core_stream_n),
     .rst_core_chip_n   (rst_core_chip_n),
     .scan_en           (scan_en),
-    .rd_valid          (fifo_rd_valid),
-    .rd_data           (fifo_rd_data),
-    .rd_pop            (fifo_rd_pop),
+    .rd_count          (stream_count),
+    .rd_first          (stream_first),
+    .rd_second         (stream_second),
+    .rd_pop            (stream_pop),
     .frame_start       (frame_start),
     .frame_join        (frame_join),
     .cfg_width         (cfg_width),

@@ -10,9 +10,10 @@ module unpacker #(
   input  logic        rst_core_chip_n,
   input  logic        scan_en,
 
-  input  logic        rd_valid,
-  input  logic [11:0] rd_data,
-  output logic        rd_pop,
+  input  logic [1:0]  rd_count,
+  input  logic [11:0] rd_first,
+  input  logic [11:0] rd_second,
+  output logic [1:0]  rd_pop,
 
   input  logic        frame_start,
   output logic        frame_join,
@@ -140,37 +141,65 @@ module unpacker #(
   // Escape and marker removal
   // --------------------------------------------------------------------------
 
+  // Up to two words are taken a cycle, so a block of 400 bits enters in 17
+  // cycles. The word stage then holds two payload words, one payload word
+  // or one marker, never a marker beside payload, so frame control sees
+  // every marker on its own.
   logic        escape_pending;
   logic        word_valid;
   logic [1:0]  word_kind;
-  logic [11:0] word_data;
+  logic        word_pair;
+  logic [23:0] word_data;
   logic        word_take;
   logic        word_clk;
-  logic        pop_escape;
-  logic [1:0]  pop_kind;
+  logic        word_open;
+  logic        first_escape;
+  logic        second_escape;
+  logic [1:0]  first_kind;
+  logic [1:0]  second_kind;
+  logic [11:0] first_word;
+  logic [11:0] second_word;
+  logic        second_take;
+  logic        take_any;
+  logic        first_emits;
+  logic        second_emits;
 
-  assign rd_pop     = rd_valid & (~word_valid | word_take);
-  assign pop_escape = ~escape_pending & (rd_data == 12'hFFF);
-
-  always_comb begin
-    if (!escape_pending || rd_data == 12'h000) begin
-      pop_kind = WORD_PAYLOAD;
-    end else if (rd_data == 12'h001) begin
-      pop_kind = WORD_MARKER;
-    end else begin
-      pop_kind = WORD_INVALID;
+  function automatic logic [1:0] escape_kind(input logic pending, input logic [11:0] data);
+    if (!pending || data == 12'h000) begin
+      return WORD_PAYLOAD;
+    end else if (data == 12'h001) begin
+      return WORD_MARKER;
     end
-  end
+    return WORD_INVALID;
+  endfunction
+
+  assign word_open     = ~word_valid | word_take;
+  assign first_escape  = ~escape_pending & (rd_first == 12'hFFF);
+  assign first_kind    = escape_kind(escape_pending, rd_first);
+  assign first_word    = escape_pending ? 12'hFFF : rd_first;
+  assign second_escape = ~first_escape & (rd_second == 12'hFFF);
+  assign second_kind   = escape_kind(first_escape, rd_second);
+  assign second_word   = first_escape ? 12'hFFF : rd_second;
+
+  // The second word goes only behind payload or an escape, so a marker is
+  // never paired with payload.
+  assign take_any     = word_open & (rd_count != 2'd0);
+  assign second_take  = take_any & (rd_count == 2'd2) & (first_kind == WORD_PAYLOAD);
+  assign first_emits  = ~first_escape;
+  assign second_emits = second_take & ~second_escape;
+  assign rd_pop       = take_any ? (second_take ? 2'd2 : 2'd1) : 2'd0;
 
   always_ff @(posedge core_clk or negedge rst_core_stream_n) begin
     if (!rst_core_stream_n) begin
       escape_pending <= 1'b0;
       word_valid     <= 1'b0;
       word_kind      <= WORD_PAYLOAD;
-    end else if (rd_pop) begin
-      escape_pending <= pop_escape;
-      word_valid     <= ~pop_escape;
-      word_kind      <= pop_kind;
+      word_pair      <= 1'b0;
+    end else if (take_any) begin
+      escape_pending <= second_take ? second_escape : first_escape;
+      word_valid     <= first_emits | second_emits;
+      word_kind      <= first_emits ? first_kind : second_kind;
+      word_pair      <= first_emits & second_emits;
     end else if (word_take) begin
       word_valid <= 1'b0;
     end
@@ -178,13 +207,19 @@ module unpacker #(
 
   clk_gate u_word_gate (
     .clk         (core_clk),
-    .enable      (rd_pop),
+    .enable      (take_any),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
 
   always_ff @(posedge word_clk) begin
-    word_data <= escape_pending ? 12'hFFF : rd_data;
+    if (first_emits && second_emits) begin
+      word_data <= {first_word, second_word};
+    end else if (first_emits) begin
+      word_data <= {12'h000, first_word};
+    end else begin
+      word_data <= {12'h000, second_word};
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -213,7 +248,11 @@ module unpacker #(
   );
 
   always_ff @(posedge buffer_clk) begin
-    buffer_bits <= {buffer_bits[CAPACITY-13:0], word_data};
+    if (word_pair) begin
+      buffer_bits <= {buffer_bits[CAPACITY-25:0], word_data};
+    end else begin
+      buffer_bits <= {buffer_bits[CAPACITY-13:0], word_data[11:0]};
+    end
   end
 
   assign extended = {buffer_bits, {WINDOW{1'b0}}};
@@ -459,6 +498,7 @@ module unpacker #(
   logic word_marker;
   logic word_invalid;
   logic end_by_word;
+  logic accepted;
   logic short_event;
   logic error_event;
   logic long_event;
@@ -466,11 +506,14 @@ module unpacker #(
   assign word_payload = word_valid && (word_kind == WORD_PAYLOAD);
   assign word_marker  = word_valid && (word_kind == WORD_MARKER);
   assign word_invalid = word_valid && (word_kind == WORD_INVALID);
-  assign end_by_word  = starved && !frame_start && (word_marker || word_invalid);
+  // The next block's length is decoded from the fill of the cycle before,
+  // so a word taken in that cycle can make a block look starved for one
+  // cycle. A marker ends the frame only once the decode has seen every word.
+  assign end_by_word  = starved && !accepted && !frame_start && (word_marker || word_invalid);
 
   // A word taken in the cycle of a flush is lost with the buffer, which is
   // only ever a word to be discarded or an excess word already counted.
-  assign accept = word_payload && (fill <= 8'(CAPACITY - 12))
+  assign accept = word_payload && (fill <= (word_pair ? 8'(CAPACITY - 24) : 8'(CAPACITY - 12)))
                && ((stream_state == STREAM_WAIT) || (stream_state == STREAM_FEED));
 
   always_comb begin
@@ -549,7 +592,7 @@ module unpacker #(
     endcase
   end
 
-  assign fill_plus       = fill + 8'd12;
+  assign fill_plus       = fill + (word_pair ? 8'd24 : 8'd12);
   assign fill_after_plus = fill_plus - {1'b0, needed};
 
   always_comb begin
@@ -568,12 +611,14 @@ module unpacker #(
       stream_state <= STREAM_SEARCH;
       fill         <= 8'd0;
       long_flag    <= 1'b0;
+      accepted     <= 1'b0;
       frame_join   <= 1'b0;
       up_valid     <= 1'b0;
     end else begin
       issue_state  <= issue_state_next;
       stream_state <= stream_state_next;
       fill         <= fill_next;
+      accepted     <= accept;
       frame_join   <= join_now;
       up_valid     <= issue;
       if (frame_done) begin
