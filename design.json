@@ -6,6 +6,7 @@
     "rtl/clk_mux.sv",
     "rtl/sram_1p.sv",
     "rtl/sram_2p.sv",
+    "rtl/sram_1p_wide.sv",
     "rtl/pad_in.sv",
     "rtl/pad_out.sv",
     "rtl/clk_rst.sv",

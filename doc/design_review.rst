@@ -16,7 +16,10 @@ the test or run that covers it. A second set of cases (C1 to C4) was found
 later by reading the plan against the requirements, without running anything.
 The spare cells of release 1.1 changed the floorplan, and their plan got the
 same review (S1 to S6), by a reviewer who had no part in it and worked from
-the requirements, the plan and the development build's spare list.
+the requirements, the plan and the development build's spare list. The
+stream buffer, the two-word unpacker input and the soft resets that assert
+at clock edges changed the architecture and got the same review (L1 to L5),
+from the requirements and the two specifications alone.
 
 2 Findings
 ==========
@@ -233,4 +236,54 @@ test or run that covers it. The run names refer to the top-level testbench
      - The integration notes give the chains of the release 1.1 build, with
        the spare flops counted.
      - ``tests/scan_shift/run.sh`` in ``make signoff``
-
+   * - L1
+     - Rows that alternate between 75 blocks of 400 bits then 165 of 6
+       bits and the reverse order keep the rate bound (2583 words) but make
+       runs of 330 small blocks across row boundaries. With a 1024-word
+       buffer the link stops for 9.7 us in every two rows and row 4 of the
+       frame underruns. With every large block's words stuffed (38 large and
+       202 small blocks, 2560 words) the runs last 26.9 us and need about
+       2170 buffered words.
+     - serious
+     - The stream buffer holds 2730 words, bit-packed in one 512 x 64 SRAM,
+       and the unpacker takes two words a cycle. The specification derives
+       the size from these patterns.
+     - bench run ``rate_mix``; ``make rate-model`` (patterns mixed,
+       alternating and stuffed); specification section 3.5
+   * - L2
+     - The requirements plan 12 SRAMs, and a 13th raises utilization of the
+       frozen outline above the 54% that set it.
+     - serious
+     - None in the plan of 12: no arrangement of the existing SRAMs can
+       hold the waiting words (the slot and line-above SRAMs have about 1000
+       words of unused rows, on ports that other clocks own). The 13th SRAM
+       stands at the top of the west column inside the frozen outline, and
+       the specification gives the new utilization.
+     - ``make check-floorplan``; specification section 10
+   * - L3
+     - At a pix_clk duty cycle of 45% the low phase of pnl_clk is 5.844 ns.
+       With outputs that change up to 1.0 ns after its falling edge the
+       panel window is 4.84 ns, short of the 5.2 ns promised.
+     - moderate
+     - Mode func times the panel outputs at a 45% high time, so the
+       outputs change within 0.64 ns, and at the 55% end for hold. The
+       interface specification states the duty cycle and the 0.64 ns.
+     - sign-off timing in mode func; ``flow/interface_timing.tcl``
+   * - L4
+     - The reset table omitted the stream buffer, and the interface
+       specification said that a soft reset leaves every crossing pointer
+       as it is, while ``LINK_RST`` and ``DEC_RST`` clear the FIFO pointers,
+       so credits can pulse until 63.3 ns after the ring edge.
+     - minor
+     - Both tables name the stream buffer and the FIFO pointers, and the
+       host clears its credits at the first rr_clk edge after the frame.
+     - bench runs ``reset_link``, ``reset_dec``, ``reset_random``
+   * - L5
+     - ``PIX_RST`` in mid-frame leaves the frame's words in the stream
+       buffer. The frame then ends as late at the first panel frame start
+       and its words are discarded, so saying that the decoder goes on with
+       them misleads.
+     - minor
+     - The specification says only that ``PIX_RST`` leaves the words in
+       place, and section 3.6 gives what happens to a late frame.
+     - bench run ``reset_random``

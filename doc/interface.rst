@@ -17,7 +17,7 @@ signal ports. Board loads are at most 10 pF.
 Port         Dir   Width  Clock      Function
 ============ ===== ====== ========== =================================================
 core_clk     in    1                 core clock, 120 MHz
-pix_clk      in    1                 pixel-pair clock, 77 MHz
+pix_clk      in    1                 pixel-pair clock, 77 MHz, duty cycle 45% to 55%
 rst_n        in    1      async      chip reset, active low
 hl_clk       in    1                 host link clock forwarded by the host, 100 MHz
 hl_valid     in    1      hl_clk     word valid
@@ -66,13 +66,12 @@ cycle after it has seen a credit.
 The host holds no credit after ``rst_n``, ``LINK_RST`` or ``DEC_RST``. Once the
 chip's link and FIFO are out of reset it grants 32 credits in 32 successive
 cycles, and then one credit for each word that has left the FIFO for the
-chip's 1024-word stream buffer. The host must stop sending before the ring frame that sets
-``LINK_RST`` or ``DEC_RST`` and set its credit count to zero at the first
-``rr_clk`` rising edge after the frame, since credits can still arrive until
-then. While
-``rst_n``, ``LINK_RST`` or ``DEC_RST`` holds the link in reset, ``hl_credit``
-is 0 and words are neither taken nor counted.
-A word uses only credits granted at edges before the edge that captures it,
+chip's 2730-word stream buffer. The host must stop sending before the ring
+frame that sets ``LINK_RST`` or ``DEC_RST`` and set its credit count to zero
+at the first ``rr_clk`` rising edge after the frame, since credits can still
+arrive until then. While ``rst_n``, ``LINK_RST`` or ``DEC_RST`` holds the link
+in reset, ``hl_credit`` is 0 and words are neither taken nor counted. A word
+uses only credits granted at edges before the edge that captures it,
 so a word sent at the edge of its own credit is discarded and counted.
 
 Credits and the reset of the link meet on one resource, the FIFO. A credit
@@ -90,7 +89,10 @@ word can be written into a FIFO side that is still being cleared.
 falling edge, and the panel samples them on its rising edge, in the middle of
 the eye. At the pins they are valid from 5.2 ns before a rising edge of
 ``pnl_clk`` to the edge itself, and each output changes within 1.0 ns of the
-falling edge of ``pnl_clk``, rising and falling data alike. ``pnl_clk`` ends
+falling edge of ``pnl_clk``, rising and falling data alike. At a ``pix_clk``
+duty cycle of 45%, the shortest that is allowed, the low phase of ``pnl_clk``
+is 5.844 ns, so the outputs then change within 0.64 ns of its falling
+edge. ``pnl_clk`` ends
 its high phase and then stays low while the pixel domain is in reset.
 
 3.2 Frame
@@ -246,4 +248,6 @@ credit return and reset         Credits are void at a reset of the link or the d
                                 are granted once both FIFO sides are out of reset.
 soft reset and crossing         A soft reset leaves every toggle and progress pointer that
 state                           crosses clocks as it is, so no other domain sees a false edge.
+                                The FIFO pointers are cleared with the link, which the host
+                                has stopped.
 =============================== ==============================================================

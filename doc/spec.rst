@@ -37,7 +37,7 @@ Block rows per frame   600                   at a height of 1200
 Search range R         64 columns            ``SEARCH_RANGE``, 16 to 64 in steps of 8
 Colour history         32 entries            24 bits each
 Host FIFO              32 words              12 bits each
-Stream buffer          1024 words            two words per SRAM word
+Stream buffer          2730 words            bit-packed in one 512 x 64 SRAM
 Line slots             3                     one panel line each
 Slot chunk             32 pixels             60 chunks per line at 1920
 ====================== ===================== =======================================
@@ -88,9 +88,10 @@ Reset       Clears                                           Other domains
 =========== ================================================ ==============================================
 rst_n       everything, counters and configuration included
 LINK_RST    link capture, credit return, both FIFO sides,    the decoder abandons its frame and waits for
-            unpacker and frame control                       the next frame start marker
+            stream buffer, unpacker and frame control        the next frame start marker
 DEC_RST     link capture, credit return, both FIFO sides,    the panel runs on and counts underruns until the
-            unpacker, frame control and decoder              decoder joins again at a panel frame start
+            stream buffer, unpacker, frame control and       decoder joins again at a panel frame start
+            decoder
 PIX_RST     timing generator and slot read side              the decoder stalls on slot space, then abandons
                                                              its frame and joins at the next panel frame start
 =========== ================================================ ==============================================
@@ -259,21 +260,27 @@ its last, stuffing words included and marker words not, so neighbouring rows
 can share a word. This leaves 3.4% of the link for the credit round trip and
 for phase between the link and the panel.
 
-The bound holds for any mix of block sizes because the link never waits for
-the decoder. The decoder spends 8 core cycles on every block, in which the
-link carries 80 bits, so during a run of small blocks the link runs ahead and
-its words wait in the stream buffer (section 5.3). The longest such run that
-the bound allows is 165 blocks of 6 bits (midpoint with q = 8) in a block row
-whose other 75 blocks have 400 bits each (2583 words). Its 1320 core cycles
-carry 1100 link words, of which the decoder takes 83, so 1017 words wait. The
-stream buffer holds 1024 words, and the FIFO, the output queue and the bit
-buffer hold 51 more.
+The bound holds for any mix and order of block sizes only because the
+stream buffer (section 5.3) lets the link run ahead of the decoder. The
+decoder spends 8 core cycles on every block, in which the link carries 80
+bits, so during a run of small blocks the link's words must wait. Runs
+cross block rows. Rows that alternate between 75 blocks of 400 bits
+followed by 165 blocks of 6 bits (midpoint with q = 8) and the reverse
+order, 2583 words each, make runs of 330 small blocks (22.0 us). With 38
+blocks of 400 bits whose residual words are all 0xFFF, so that every word
+is stuffed, and 202 of 6 bits (2560 words), the runs are 404 blocks long
+(26.9 us). The rate model (``model/rate_model.py``, a cycle model of the
+link, credits, FIFO, stream buffer, unpacker and slot hand-off at the
+standard timing) needs 1770 buffered words for the first pattern and 2170
+for the second. The stream buffer holds 2730 words, which leaves both
+patterns at least 15 us of margin over 40 block rows in that model.
 
 Words that wait must later enter the decoder faster than the link delivers
 them, so the unpacker takes up to two words per cycle. A block of b bits
-then enters in b / 24 cycles and is issued in 8, so the row above needs
-165 x 8 + 75 x 17 = 2595 core cycles (21.6 us) of the 27.01 us of two
-lines, against 3870 cycles (32.3 us) at one word per cycle. The rate is given for the standard
+then enters in b / 24 cycles and is issued in 8, so a row of 75 blocks of
+400 bits and 165 of 6 bits needs 165 x 8 + 75 x 17 = 2595 core cycles
+(21.6 us) of the 27.01 us of two lines, against 3870 cycles (32.3 us) at
+one word per cycle. The rate is given for the standard
 timing. With shorter lines, or at a width of 32, where a chunk is the whole
 line, chunks can be late and count as underruns.
 
@@ -331,7 +338,7 @@ Unit          Function
 ============= ===================================================================
 hl_rx         capture flops beside the link pads, credit check, FIFO write, credit return
 hl_fifo       32 x 12-bit flop FIFO with Gray pointers between hl_clk and core_clk
-stream_buf    1024-word buffer of link words in one two-port SRAM, output queue
+stream_buf    2730-word buffer of link words in one single-port SRAM, output queue
 unpacker      stuffing and marker removal, bit buffer, barrel shifter, block
               and column field extraction, frame control, issue of one column per cycle
 blk_setup     mode, vector and quantizer per block, palette lookup
@@ -433,22 +440,24 @@ a new word at the FIFO is about 16 hl_clk cycles, well inside the 32 credits.
 -----------------
 
 ``stream_buf`` takes one word per core cycle from the head of the FIFO while
-it has room, and hands up to two words per cycle to the unpacker in order
-through a six-word output queue whose two oldest entries are registers. It
-stores two words in each word of one ``RM_IHPSG13_2P_512x32_c2_bm_bist`` SRAM, the older word in bits 23 to 12,
-with both ports on core_clk. A word waits in a pending register for its
-partner. While the SRAM holds no word, with no read in flight, the pending
-word moves straight to the output queue, so a word that arrives alone is not
-held back and the buffer adds two cycles to the path from the FIFO to the
-unpacker. An SRAM word is read only when the queue has room for both its
-words beside any read in flight, and it lands in the queue in the next
-cycle, so the SRAM can be read in every cycle. Each SRAM word is written
-and read at different edges, so the two ports never meet on one address. The
-buffer holds 1024 words in the SRAM, 6 in the queue and 1 pending. Its
-pointers and counts are cleared with the core side of the FIFO by ``rst_n``,
-``LINK_RST`` and ``DEC_RST``, and the words in it are then lost like those in
-the FIFO. ``PIX_RST`` leaves them in place, so the decoder goes on with them
-when it joins again.
+it has room, and hands up to two words per cycle to the unpacker in order.
+The words pass as one bit stream through a 76-bit stage, one single-port
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAM and a 128-bit output queue whose
+oldest 24 bits are the two words shown to the unpacker. Each SRAM word holds
+the next 64 bits of the stream, so no bit is wasted and the SRAM holds 2730
+words. A full SRAM word in the stage is written first, and reads take the
+other cycles. Writes need at most one cycle in 5.3 and reads one in 2.7, so
+neither waits long. The read data are registered at the SRAM pins, because
+its access time of 6.42 ns at the slow corner leaves no room for the queue's
+shifter in the same cycle, and they land in the queue two cycles after the
+read. While the SRAM holds nothing, with no read in flight, the stage moves
+straight to the queue, so a word that arrives alone is not held back and the
+buffer adds two cycles to the path from the FIFO to the unpacker. An SRAM
+word is read only when the queue has room for it beside any read in flight.
+An address is never written while its read is in flight. The pointers and
+counts are cleared with the core side of the FIFO by ``rst_n``,
+``LINK_RST`` and ``DEC_RST``, and the words in the buffer are then lost like
+those in the FIFO. ``PIX_RST`` leaves them in place.
 
 The unpacker removes stuffing and markers from both words of a cycle. Its
 word stage holds two payload words, one payload word or one marker, so frame

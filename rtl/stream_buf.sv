@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// stream_buf.sv -- 1024-word link stream buffer in one SRAM
+// stream_buf.sv -- link word buffer, 2730 words in one SRAM
 // ----------------------------------------------------------------------------
 
 module stream_buf (
@@ -16,69 +16,73 @@ module stream_buf (
 );
 
   localparam int ENTRIES = 512;
-  localparam int QUEUE   = 6;
+  localparam int ENTRY   = 64;
+  localparam int STAGE   = 76;
+  localparam int QUEUE   = 128;
 
   // --------------------------------------------------------------------------
   // Control state
   // --------------------------------------------------------------------------
 
-  // Words flow in order through the output queue, the SRAM (two words an
-  // entry, older word high) and the pending word. A lone pending word goes
-  // straight to the queue only while the SRAM holds nothing, read data in
-  // flight included, so the order is kept.
-  logic        pending_valid;
-  logic [11:0] pending_data;
-  logic [9:0]  stored;
-  logic        read_in_flight;
-  logic [8:0]  write_addr;
-  logic [8:0]  read_addr;
-  logic [2:0]  queue_count;
-  logic [11:0] queue [QUEUE];
+  // The words pass as one bit stream through the stage (newest), the SRAM
+  // (64 bits an entry, no bit wasted) and the output queue (oldest). The
+  // stage goes straight to the queue only while the SRAM holds nothing,
+  // reads in flight included, so the order is kept. The SRAM has one port:
+  // a full entry is written first, and reads take the other cycles.
+  logic [STAGE-1:0] stage;
+  logic [6:0]       stage_count;
+  logic [9:0]       stored;
+  logic             read_access;
+  logic             read_landing;
+  logic [8:0]       write_addr;
+  logic [8:0]       read_addr;
+  logic [QUEUE-1:0] queue;
+  logic [7:0]       queue_count;
 
-  logic        sram_empty;
-  logic        sram_room;
-  logic        flush;
-  logic        take;
-  logic        pair_write;
-  logic        read_issue;
+  logic             in_flight;
+  logic             sram_empty;
+  logic             sram_room;
+  logic             bypass;
+  logic             entry_write;
+  logic             read_issue;
+  logic [6:0]       stage_left;
+  logic             take;
 
-  assign sram_empty = (stored == 10'd0) & ~read_in_flight;
-  assign sram_room  = ({1'b0, stored} + {10'd0, read_in_flight}) < 11'(ENTRIES);
-  assign flush      = pending_valid & sram_empty & (queue_count < 3'(QUEUE));
-  assign take       = in_valid & (~pending_valid | flush | sram_room);
-  assign pair_write = take & pending_valid & ~flush;
-  assign read_issue = (stored != 10'd0)
-                    & ((queue_count + (read_in_flight ? 3'd2 : 3'd0)) <= 3'(QUEUE - 2));
-  assign in_pop     = take;
+  assign in_flight   = read_access | read_landing;
+  assign sram_empty  = (stored == 10'd0) & ~in_flight;
+  assign sram_room   = (stored + {9'd0, read_access} + {9'd0, read_landing}) < 10'(ENTRIES);
+  assign bypass      = sram_empty & (stage_count != 7'd0)
+                     & (({1'b0, queue_count} + {2'd0, stage_count}) <= 9'(QUEUE));
+  assign entry_write = ~bypass & (stage_count >= 7'(ENTRY)) & sram_room;
+  assign read_issue  = ~entry_write & (stored != 10'd0)
+                     & (({1'b0, queue_count} + (read_access ? 9'd64 : 9'd0)
+                        + (read_landing ? 9'd64 : 9'd0)) <= 9'(QUEUE - ENTRY));
+  assign stage_left  = bypass ? 7'd0 : (entry_write ? stage_count - 7'(ENTRY) : stage_count);
+  assign take        = in_valid & (stage_left <= 7'(STAGE - 12));
+  assign in_pop      = take;
 
   // --------------------------------------------------------------------------
-  // Pending word
+  // Stage
   // --------------------------------------------------------------------------
 
-  logic pending_load;
-  logic pending_clk;
+  // The newest bit is bit 0, so an entry is the oldest 64 bits below
+  // stage_count and what is left stays in place.
+  logic        stage_clk;
+  logic [6:0]  entry_top;
+  logic [63:0] entry_data;
 
-  assign pending_load = take & (~pending_valid | flush);
+  assign entry_top  = (stage_count >= 7'(ENTRY)) ? stage_count - 7'd1 : 7'(ENTRY - 1);
+  assign entry_data = stage[entry_top -: ENTRY];
 
-  always_ff @(posedge core_clk or negedge rst_core_stream_n) begin
-    if (!rst_core_stream_n) begin
-      pending_valid <= 1'b0;
-    end else if (take) begin
-      pending_valid <= ~pending_valid | flush;
-    end else if (flush) begin
-      pending_valid <= 1'b0;
-    end
-  end
-
-  clk_gate u_pending_gate (
+  clk_gate u_stage_gate (
     .clk         (core_clk),
-    .enable      (pending_load),
+    .enable      (take),
     .test_enable (scan_en),
-    .gated_clk   (pending_clk)
+    .gated_clk   (stage_clk)
   );
 
-  always_ff @(posedge pending_clk) begin
-    pending_data <= in_data;
+  always_ff @(posedge stage_clk) begin
+    stage <= {stage[STAGE-13:0], in_data};
   end
 
   // --------------------------------------------------------------------------
@@ -87,23 +91,24 @@ module stream_buf (
 
   always_ff @(posedge core_clk or negedge rst_core_stream_n) begin
     if (!rst_core_stream_n) begin
-      write_addr     <= 9'd0;
-      read_addr      <= 9'd0;
-      stored         <= 10'd0;
-      read_in_flight <= 1'b0;
+      stage_count  <= 7'd0;
+      write_addr   <= 9'd0;
+      read_addr    <= 9'd0;
+      stored       <= 10'd0;
+      read_access  <= 1'b0;
+      read_landing <= 1'b0;
     end else begin
-      if (pair_write) begin
+      stage_count <= stage_left + (take ? 7'd12 : 7'd0);
+      if (entry_write) begin
         write_addr <= write_addr + 9'd1;
+        stored     <= stored + 10'd1;
       end
       if (read_issue) begin
         read_addr <= read_addr + 9'd1;
+        stored    <= stored - 10'd1;
       end
-      if (pair_write && !read_issue) begin
-        stored <= stored + 10'd1;
-      end else if (read_issue && !pair_write) begin
-        stored <= stored - 10'd1;
-      end
-      read_in_flight <= read_issue;
+      read_access  <= read_issue;
+      read_landing <= read_access;
     end
   end
 
@@ -111,58 +116,72 @@ module stream_buf (
   // SRAM
   // --------------------------------------------------------------------------
 
-  // An entry is written at one edge and read at a later one, so the two
-  // ports never meet on an address in one cycle.
-  logic [31:0] read_data;
+  // The read data are registered at the SRAM pins, because the access time
+  // leaves no room for the queue's shifter in the same cycle. An address is
+  // never written while its read is in flight.
+  logic [63:0] read_data;
+  logic [63:0] read_held;
+  logic        held_clk;
 
-  sram_2p u_sram (
-    .write_clk    (core_clk),
-    .write_enable (pair_write),
-    .write_addr   (write_addr),
-    .write_data   ({8'd0, pending_data, in_data}),
-    .write_mask   (32'hFFFF_FFFF),
-    .read_clk     (core_clk),
-    .read_enable  (read_issue),
-    .read_addr    (read_addr),
-    .read_data    (read_data)
+  sram_1p_wide u_sram (
+    .clk    (core_clk),
+    .enable (entry_write | read_issue),
+    .write  (entry_write),
+    .addr   (entry_write ? write_addr : read_addr),
+    .wdata  (entry_data),
+    .wmask  ({ENTRY{1'b1}}),
+    .rdata  (read_data)
   );
+
+  clk_gate u_held_gate (
+    .clk         (core_clk),
+    .enable      (read_access),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    read_held <= read_data;
+  end
 
   // --------------------------------------------------------------------------
   // Output queue
   // --------------------------------------------------------------------------
 
-  // Entries 0 and 1 are the two oldest words, so both outputs come straight
-  // from flops and the unpacker can take two words a cycle. Read data land
-  // two words at a time, a flushed pending word one at a time, and never
-  // both in one cycle. The SRAM can then be read in every cycle.
-  logic [2:0]  kept;
-  logic [11:0] queue_next [QUEUE];
-  logic        queue_load;
-  logic        queue_clk;
-
-  assign kept = queue_count - {1'b0, out_pop};
+  // The oldest bit is the top bit, so the two words for the unpacker come
+  // straight from flops. New bits are placed below the queue's bits by its
+  // registered count, and the late pop count only selects the final shift.
+  logic [QUEUE-1:0] arrival;
+  logic [QUEUE-1:0] merged;
+  logic [7:0]       arrival_count;
+  logic [7:0]       popped;
+  logic             queue_load;
+  logic             queue_clk;
 
   always_comb begin
-    for (int i = 0; i < QUEUE; i++) begin
-      if (3'(i) < kept) begin
-        case (out_pop)
-          2'd1:    queue_next[i] = queue[(i + 1) % QUEUE];
-          2'd2:    queue_next[i] = queue[(i + 2) % QUEUE];
-          default: queue_next[i] = queue[i];
-        endcase
-      end else if (read_in_flight && 3'(i) == kept) begin
-        queue_next[i] = read_data[23:12];
-      end else if (read_in_flight && 3'(i) == kept + 3'd1) begin
-        queue_next[i] = read_data[11:0];
-      end else if (flush && 3'(i) == kept) begin
-        queue_next[i] = pending_data;
-      end else begin
-        queue_next[i] = queue[i];
-      end
+    if (read_landing) begin
+      arrival       = {read_held, {(QUEUE - ENTRY){1'b0}}};
+      arrival_count = 8'(ENTRY);
+    end else if (bypass) begin
+      arrival       = {stage, {(QUEUE - STAGE){1'b0}}} << (8'(STAGE) - {1'b0, stage_count});
+      arrival_count = {1'b0, stage_count};
+    end else begin
+      arrival       = '0;
+      arrival_count = 8'd0;
     end
   end
 
-  assign queue_load = (out_pop != 2'd0) | read_in_flight | flush;
+  assign merged = queue | (arrival >> queue_count);
+
+  always_comb begin
+    case (out_pop)
+      2'd1:    popped = 8'd12;
+      2'd2:    popped = 8'd24;
+      default: popped = 8'd0;
+    endcase
+  end
+
+  assign queue_load = (out_pop != 2'd0) | read_landing | bypass;
 
   clk_gate u_queue_gate (
     .clk         (core_clk),
@@ -171,22 +190,29 @@ module stream_buf (
     .gated_clk   (queue_clk)
   );
 
-  always_ff @(posedge queue_clk) begin
-    for (int i = 0; i < QUEUE; i++) begin
-      queue[i] <= queue_next[i];
+  // Bits below the count are kept at zero, so the merge needs no mask.
+  always_ff @(posedge queue_clk or negedge rst_core_stream_n) begin
+    if (!rst_core_stream_n) begin
+      queue <= '0;
+    end else begin
+      case (out_pop)
+        2'd1:    queue <= merged << 12;
+        2'd2:    queue <= merged << 24;
+        default: queue <= merged;
+      endcase
     end
   end
 
   always_ff @(posedge core_clk or negedge rst_core_stream_n) begin
     if (!rst_core_stream_n) begin
-      queue_count <= 3'd0;
+      queue_count <= 8'd0;
     end else begin
-      queue_count <= kept + (read_in_flight ? 3'd2 : 3'd0) + (flush ? 3'd1 : 3'd0);
+      queue_count <= queue_count + arrival_count - popped;
     end
   end
 
-  assign out_count  = (queue_count >= 3'd2) ? 2'd2 : queue_count[1:0];
-  assign out_first  = queue[0];
-  assign out_second = queue[1];
+  assign out_count  = (queue_count >= 8'd24) ? 2'd2 : ((queue_count >= 8'd12) ? 2'd1 : 2'd0);
+  assign out_first  = queue[QUEUE-1 -: 12];
+  assign out_second = queue[QUEUE-13 -: 12];
 
 endmodule
