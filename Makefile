@@ -299,6 +299,14 @@ SIGNOFF_JOBS := 14
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
+# Link rate patterns at the stream buffer's size, outside CI. It fails on any
+# underrun. RATE_BUFFER sets another buffer size.
+RATE_BUFFER ?= 2730
+
+.PHONY: rate-model
+rate-model:
+	python3 model/rate_model.py check --buffer $(RATE_BUFFER)
+
 cases:
 	python3 model/make_cases.py
 

@@ -269,11 +269,15 @@ followed by 165 blocks of 6 bits (midpoint with q = 8) and the reverse
 order, 2583 words each, make runs of 330 small blocks (22.0 us). With 38
 blocks of 400 bits whose residual words are all 0xFFF, so that every word
 is stuffed, and 202 of 6 bits (2560 words), the runs are 404 blocks long
-(26.9 us). The rate model (``model/rate_model.py``, a cycle model of the
-link, credits, FIFO, stream buffer, unpacker and slot hand-off at the
-standard timing) needs 1770 buffered words for the first pattern and 2170
-for the second. The stream buffer holds 2730 words, which leaves both
-patterns at least 15 us of margin over 40 block rows in that model.
+(26.9 us). Over a whole frame at the standard timing the rate model
+(``make rate-model``, a cycle model of the link, credits, FIFO, stream
+buffer, unpacker and slot hand-off) needs a buffer of 1771 words for the
+first pattern and 2168 for the second, the worst that a random search of
+1096 row mixes within the bound found. A buffer just below the threshold
+loses a little time every two rows, so the first underrun comes only after
+100 or more rows. The stream buffer holds 2730 words, 562 above the worst
+threshold, and the model then finds no underrun in these patterns or in the
+testbench's mixed rows, where the 32-word FIFO alone gave 75 a frame.
 
 Words that wait must later enter the decoder faster than the link delivers
 them, so the unpacker takes up to two words per cycle. A block of b bits
