@@ -69,6 +69,7 @@
       "+test=workload",
       "+test=modes",
       "+test=errors",
+      "+test=rate_mix",
       "+test=credits",
       "+test=ring",
       "+test=reset_link",
@@ -77,6 +78,7 @@
       "+test=reset_chip",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
+      "+test=sync_reset",
       "+test=test_mode"
     ]
   },
@@ -84,7 +86,8 @@
   "model": "model/tcon_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -105,6 +105,14 @@ others in the design specification.
        frame. Every pixel and every counter. At a search range of 64 no
        vector can be out of range, so that error is not in the case.
      - 3.6, 6.2
+   * - ``rate_mix``
+     - Case rate_mix, two frames of 1920 x 8 at the reset timing with 8
+       active lines, the link at its full rate. Each block row holds 165
+       midpoint blocks of 6 bits and 75 prediction blocks of 400 bits, the
+       small ones first in even rows and last in odd rows, and takes 2583 or
+       2584 words, within the rate bound. No underrun, every pixel and every
+       counter.
+     - 3.5, 6.3, I 2.2
    * - ``credits``
      - 32 credits after reset and none more without a word. Words sent with
        the FIFO full and no credit are dropped, counted exactly in
@@ -156,6 +164,14 @@ others in the design specification.
        ``rst_n`` alone, or ``rst_n`` during soft resets. The next full frame
        after each matches. Run with two seeds.
      - 2.2, 2.3
+   * - ``sync_reset``
+     - Idle outputs from the second pix_clk edge at power-up. With SYNC_POL 2
+       running, ``rst_n`` falls between two pix_clk edges while both syncs
+       are active, and from the next edge until ``PIX_RST`` clears hsync is
+       0, vsync 1, ``pnl_de`` and ``pnl_data`` 0. ``PIX_RST`` written to
+       take effect in the same place keeps SYNC_POL 2, so from the first
+       pix_clk edge in reset the syncs show 1 and 0.
+     - 2.2, I 3.2
    * - ``test_mode``
      - ``test_mode`` rises while ``PIX_RST`` holds the panel with a commit
        pending, and the raster starts at once with the committed bank, clocked

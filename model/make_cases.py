@@ -674,6 +674,61 @@ def check_frames(result, words, width):
 
 
 # ----------------------------------------------------------------------------
+# Case: rate_mix
+# ----------------------------------------------------------------------------
+
+# Each block row holds a run of 165 midpoint blocks of 6 bits and a run of 75
+# prediction blocks of 400 bits, small run first in even rows and large run
+# first in odd rows. A row is then 2583 or 2584 words, within the rate bound,
+# but the decoder spends 8 cycles on every block, so the link runs far ahead of
+# it through the small runs, which meet across row boundaries.
+RATE_MIX_SMALL    = 165
+RATE_MIX_LARGE    = 75
+RATE_MIX_RESIDUAL = 100
+
+
+def rate_mix_large(rng):
+    residuals = [rng.between(-RATE_MIX_RESIDUAL, RATE_MIX_RESIDUAL) for _ in range(BLOCK_VALUES)]
+    return prediction_block(0, rng.between(1, SEARCH_RANGE), 0, 8, residuals, SEARCH_RANGE)
+
+
+def rate_mix_case():
+    width = 1920
+    height = 8
+    rng = Random(7)
+    writer = StreamWriter()
+    for _ in range(2):
+        blocks = []
+        for row in range(height // BLOCK_LINES):
+            small = [midpoint_block(8, []) for _ in range(RATE_MIX_SMALL)]
+            large = [rate_mix_large(rng) for _ in range(RATE_MIX_LARGE)]
+            blocks += small + large if row % 2 == 0 else large + small
+        writer.frame(blocks)
+    return writer.words, width, height
+
+
+def check_rate_mix(result, words, width):
+    blocks = width // BLOCK_COLUMNS
+    require(blocks == RATE_MIX_SMALL + RATE_MIX_LARGE, 'rate_mix row is not %d blocks' % blocks)
+    require(len(result.frames) == 2 and all(frame.outcome == 'complete' for frame in result.frames),
+            'rate_mix case does not hold two whole frames')
+    for record in result.records:
+        large_first = record.row % 2 == 1
+        large = (record.block < RATE_MIX_LARGE) if large_first else (record.block >= RATE_MIX_SMALL)
+        header = record.header
+        if large:
+            require(record.mode == MODE_PREDICTION and header.dy == 0 and header.q == 0 and header.k == 8,
+                    'rate_mix row %d block %d is not a k = 8 prediction' % (record.row, record.block))
+        else:
+            require(record.mode == MODE_MIDPOINT and header.q == 8,
+                    'rate_mix row %d block %d is not a q = 8 midpoint' % (record.row, record.block))
+    bound = rate_bound_words(width)
+    require(all(count <= bound for count in result.row_words),
+            'rate_mix block row above the rate bound of %d' % bound)
+    print('rate_mix  block row words %s' % ' '.join(str(words) for words in result.row_words))
+
+
+# ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
 
@@ -749,6 +804,7 @@ CASES = [
     ('narrow',   narrow_case,   check_narrow),
     ('errors',   errors_case,   check_errors),
     ('frames',   frames_case,   check_frames),
+    ('rate_mix', rate_mix_case, check_rate_mix),
 ]
 
 

@@ -921,6 +921,67 @@ module rift_tcon_tb;
     end
   end
 
+  // Panel outputs at every pix_clk edge, kept while edge_recording is 1, so
+  // that a run can judge each edge against a reset whose start it learns late
+  bit          edge_recording = 1'b0;
+  real         edge_time  [$];
+  logic [50:0] edge_value [$];    // hs, vs, de, data
+
+  always @(posedge pix_clk) begin
+    real now;
+    now = $realtime;
+    #(1.0);
+    if (edge_recording) begin
+      edge_time.push_back(now);
+      edge_value.push_back({pnl_hs, pnl_vs, pnl_de, pnl_data});
+    end
+  end
+
+  task automatic edges_clear();
+    edge_time.delete();
+    edge_value.delete();
+  endtask
+
+  // Recorded edges after START_NS, counted from 1, are idle with syncs at HS
+  // and VS from edge FIRST on.
+  task automatic check_idle_edges(input string what, input real start_ns, input int first, input logic hs,
+                                  input logic vs, input int min_edges);
+    int edge_number;
+    int edges;
+    int bad;
+    edge_number = 0;
+    edges       = 0;
+    bad         = 0;
+    for (int i = 0; i < edge_time.size(); i++) begin
+      if (edge_time[i] <= start_ns) continue;
+      edge_number++;
+      if (edge_number < first) continue;
+      edges++;
+      if (edge_value[i] !== {hs, vs, 1'b0, 48'h0}) begin
+        bad++;
+        if (bad <= 4) begin
+          fail($sformatf("%s: pix_clk edge %0d (%0.3f ns): hs %b vs %b de %b data %012h, expected hs %b vs %b, de and data 0",
+                         what, edge_number, edge_time[i], edge_value[i][50], edge_value[i][49], edge_value[i][48],
+                         edge_value[i][47:0], hs, vs));
+        end
+      end
+    end
+    if (edges < min_edges) begin
+      fail($sformatf("%s: %0d pix_clk edges recorded in reset, fewer than %0d", what, edges, min_edges));
+    end
+    $display("%0.3f ns: %s: edges %0d to %0d checked, %0d not idle", $realtime, what, first, edge_number, bad);
+  endtask
+
+  // syncs of the last edge sampled before AT_NS
+  function automatic logic [1:0] syncs_before(input real at_ns);
+    logic [1:0] syncs;
+    syncs = 2'bxx;
+    for (int i = 0; i < edge_time.size() && edge_time[i] + 1.0 < at_ns; i++) begin
+      syncs = edge_value[i][50:49];
+    end
+    return syncs;
+  endfunction
+
   // Frames that have not ended are dropped from the map, because a reset
   // abandons the stream frame that they would show.
   task automatic map_truncate();
@@ -1225,6 +1286,12 @@ module rift_tcon_tb;
       timing.v_front  = 16'd1;
       timing.v_sync   = 16'd1;
       timing.v_back   = 16'd2;
+    end else if (name == "rate_mix") begin
+      timing          = TIMING_RESET;
+      timing.v_active = 16'(case_info[0][INFO_HEIGHT]);
+      if (case_info[0][INFO_WIDTH] != int'(TIMING_RESET.h_active)) begin
+        fail("case rate_mix is not as wide as the reset timing");
+      end
     end else begin
       timing = case_timing(0, 0);
     end
@@ -1339,6 +1406,12 @@ module rift_tcon_tb;
 
   task automatic test_errors();
     run_case("errors");
+  endtask
+
+  // Standard line time with 8 active lines. Every block row is within the
+  // rate bound, but 165 small blocks stand next to 75 large ones.
+  task automatic test_rate_mix();
+    run_case("rate_mix");
   endtask
 
   // credits after reset, words without credit, one credit per word
@@ -1883,6 +1956,100 @@ module rift_tcon_tb;
     wait_credits_settled(32);
   endtask
 
+  // first pix_clk edge at which hsync and vsync show HS and VS
+  task automatic wait_syncs(input logic hs, input logic vs);
+    do begin
+      @(posedge pix_clk);
+      #(1.0);
+    end while (pnl_hs !== hs || pnl_vs !== vs);
+  endtask
+
+  // Sync levels in reset. With SYNC_POL 2 (hsync active low, vsync active
+  // high) both syncs are active at 0 and 1, which are also the idle levels
+  // of the reset polarity 0x0001. rst_n must show those levels from its
+  // first pix_clk edge, PIX_RST the idle levels of SYNC_POL 2.
+  task automatic test_sync_reset();
+    timing_t timing;
+    real     reset_time;
+    real     target_time;
+    real     effect_time;
+    int      pairs;
+    load_case(0, "frames");
+    if (error_count > 0) return;
+    timing          = case_timing(0, 200);
+    timing.sync_pol = 16'h0002;
+
+    // power-up, until PIX_RST clears
+    stage = "sync levels from power-up";
+    edges_clear();
+    edge_recording = 1'b1;
+    power_up();
+    program_timing(timing);
+    commit(1'b0);
+    stream_whole_case(0);
+    edge_recording = 1'b0;
+
+    // In a two-state simulator the reset synchronizers start at 0 with no
+    // falling edge, so the clears behind them act only at the first pix_clk
+    // edge. The check therefore starts at the second edge.
+    check_idle_edges("power-up", 0.0, 2, 1'b0, 1'b1, 1000);
+    ctrl_write(0);
+    wait_mapped_done();
+
+    // rst_n between two pix_clk edges while both syncs are active
+    stage = "rst_n with both syncs active";
+    edges_clear();
+    edge_recording = 1'b1;
+    wait_syncs(1'b0, 1'b1);
+    #(0.5 + ($urandom % 10000) / 1000.0);
+    reset_time = $realtime;
+    chip_reset(CHIP_RESET_NS, 1'b0);
+    if (syncs_before(reset_time) !== 2'b01) fail("not the case under test: syncs not both active before rst_n");
+
+    // PIX_RST holds the outputs after the release until it clears
+    program_timing(timing);
+    commit(1'b0);
+    stream_whole_case(0);
+    edge_recording = 1'b0;
+    check_idle_edges("rst_n", reset_time, 1, 1'b0, 1'b1, 1000);
+    ctrl_write(0);
+    wait_mapped_done();
+
+    // PIX_RST timed to take effect in the hsync pulse of the vsync line
+    stage = "PIX_RST with both syncs active";
+    pairs = pairs_to_frame_start() + int'(timing_now.v_front) * line_pairs(timing_now)
+          + hsync_first(timing_now) + int'(timing_now.h_sync) / 2;
+    target_time = $realtime + pairs * PIX_PERIOD;
+    if (target_time - $realtime < 30.0 * RR_PERIOD) begin
+      target_time += frame_lines(timing_now) * line_pairs(timing_now) * PIX_PERIOD;
+    end
+    forever begin
+      @(posedge rr_clk);
+      #(1.0);
+      effect_time = $realtime - 1.0 + 26.0 * RR_PERIOD;
+      if (effect_time >= target_time - RR_PERIOD / 2.0) break;
+    end
+    edges_clear();
+    edge_recording = 1'b1;
+    ctrl_write(CTRL_PIX);
+    repeat (200) @(posedge pix_clk);
+    edge_recording = 1'b0;
+    if (syncs_before(ring_last_edge) !== 2'b01) fail("not the case under test: syncs not both active before PIX_RST");
+
+    // The pixel reset asserts at the second pix_clk edge after the write, so
+    // the first edge in reset is the third.
+    check_idle_edges("PIX_RST", ring_last_edge, 3, 1'b1, 1'b0, 190);
+
+    // the raster restarts with SYNC_POL 2
+    stage = "raster after PIX_RST";
+    ctrl_write(0);
+    wait_frame_start();
+    wait_frame_start();
+    snapshot();
+    check_equal("STAT_ERRORS", stat[STAT_ERRORS], 0);
+    check_equal("STAT_DROPPED", stat[STAT_DROPPED], 0);
+  endtask
+
   // Test mode starts between the host's link cycles and while core_clk and
   // pix_clk are both low. Otherwise the clock mux can make a pix_clk edge at
   // the same time as the pixel domain leaves reset.
@@ -2067,6 +2234,7 @@ module rift_tcon_tb;
     if (test_name == "workload") test_workload();
     else if (test_name == "modes") test_modes();
     else if (test_name == "errors") test_errors();
+    else if (test_name == "rate_mix") test_rate_mix();
     else if (test_name == "credits") test_credits();
     else if (test_name == "ring") test_ring();
     else if (test_name == "reset_link") test_reset_link_or_decoder(CTRL_LINK, "LINK_RST");
@@ -2074,6 +2242,7 @@ module rift_tcon_tb;
     else if (test_name == "reset_pix") test_reset_pixel();
     else if (test_name == "reset_chip") test_reset_chip();
     else if (test_name == "reset_random") test_reset_random();
+    else if (test_name == "sync_reset") test_sync_reset();
     else if (test_name == "test_mode") test_test_mode();
     else fail($sformatf("unknown run %s", test_name));
     finish_run();

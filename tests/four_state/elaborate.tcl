@@ -12,7 +12,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 read_liberty -lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty -lib $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
     read_liberty -lib $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
 }
 

@@ -54,6 +54,7 @@ timeout 600 iverilog -g2012 -DFUNCTIONAL -o "$work/four_state.vvp" -s four_state
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     "$kit/sg13g2_io/verilog/sg13g2_io.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \

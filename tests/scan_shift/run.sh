@@ -73,6 +73,7 @@ timeout 900 iverilog -g2012 -DFUNCTIONAL -o "$work/scan_shift.vvp" -s scan_shift
     tests/scan_shift/clock_gate.v \
     "$kit/sg13g2_io/verilog/sg13g2_io.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \

@@ -62,6 +62,7 @@ timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lin
     --Mdir "$work/obj" --top-module rift_tcon_tb -o bench -Itb -Irtl \
     tests/sync_probe/models.sv \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
