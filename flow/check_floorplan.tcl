@@ -371,6 +371,25 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
+# Every macro must be one that sign-off knows, and each one that it knows
+# must be placed.
+set known [regexp -all -inline {\[\[macro\]\]\s*name\s*=\s*"([^"]+)"} $config]
+set known [lmap {all name} $known {set name}]
+if {![llength $known]} {
+    fail "no macros in $config_file"
+}
+set placed_masters [lsort -unique [lmap inst $macros {[$inst getMaster] getName}]]
+foreach master $placed_masters {
+    if {$master ni $known} {
+        fail "$master is placed but is no macro of $config_file"
+    }
+}
+foreach master $known {
+    if {$master ni $placed_masters} {
+        fail "$config_file lists $master, which is not placed"
+    }
+}
+
 set clearance [expr {round($pin_clearance * $dbu)}]
 foreach inst $macros {
     set name   [$inst getName]
@@ -413,7 +432,7 @@ foreach inst $macros {
         fail "$name is off the 0.005 um manufacturing grid"
     }
 }
-puts "macros: [llength $macros] checked"
+puts "macros: [llength $macros] checked, of [join $placed_masters {, }]"
 
 # ----------------------------------------------------------------------------
 # Scan chains

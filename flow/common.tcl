@@ -6,7 +6,7 @@ set flow_dir   $::env(FLOW_DIR)
 set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit_dir    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_dir   $kit_dir/sg13g2_sram
-set sram_cells {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set sram_cells {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 
 set_thread_count $::env(THREADS)
 
@@ -243,4 +243,79 @@ proc save_stage {stage} {
 # Metal5, clocks on Metal3 to Metal5.
 proc set_estimate_layers {} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A spare cell that a repair sizes up overlaps the FIRM cell beside it in its
+# cluster, and the detailed placement stops (DPL-0033, spare_11_07_flop in a
+# post-route repair). The gates and tie cells are dont_touch from the
+# placement on. The flops cannot be, because the scan stitcher and the clock
+# stage connect them, and a repair that buffers a net with a dont_touch load
+# stops (RSZ-3006 in repair_design on a reset net, RSZ-3009 in hold repair).
+# While a stage repairs, the other sizes of the spare flop's cell are
+# therefore dont_use, for the functional flops as well.
+proc spare_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^spare_[0-9]+_[0-9]+_} [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc hold_spares {} {
+    set ::spare_masters [dict create]
+    set flop_masters {}
+    foreach inst [spare_cells] {
+        set master [[$inst getMaster] getName]
+        dict set ::spare_masters [$inst getName] $master
+        if {[regexp {_flop$} [$inst getName]]} {
+            lappend flop_masters $master
+        } elseif {![$inst isDoNotTouch]} {
+            error "hold_spares: spare gate [$inst getName] is not dont_touch"
+        }
+    }
+    if {![llength $flop_masters]} {
+        error "hold_spares: the design holds no spare flops"
+    }
+    set ::spare_sizes {}
+    foreach master [lsort -unique $flop_masters] {
+        set family [regsub {_[0-9]+$} $master {}]
+        foreach cell [get_lib_cells */${family}_*] {
+            if {[get_name $cell] ne $master} {
+                lappend ::spare_sizes $cell
+            }
+        }
+    }
+    if {[llength $::spare_sizes]} {
+        set_dont_use $::spare_sizes
+    }
+}
+
+proc release_spares {} {
+    if {[llength $::spare_sizes]} {
+        unset_dont_use $::spare_sizes
+    }
+}
+
+# Every spare held by hold_spares must stand on its own cell.
+proc check_spares {stage} {
+    set block [ord::get_db_block]
+    set faults {}
+    dict for {name master} $::spare_masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend faults "$name removed"
+        } elseif {[[$inst getMaster] getName] ne $master} {
+            lappend faults "$name from $master to [[$inst getMaster] getName]"
+        }
+    }
+    if {[llength $faults]} {
+        error "$stage: repair changed [llength $faults] spare cells: [lrange $faults 0 9]"
+    }
+    puts "$stage: [dict size $::spare_masters] spare cells held through repair"
 }

@@ -426,10 +426,13 @@ proc without_panel {groups} {
     return $result
 }
 
-# Early offsets against the clock's target, in ns. The line-above SRAMs are
-# clocked early to widen their read path. The credit register leaves 4.5 ns
-# of its window to the output pad, so its group is clocked early as well,
-# inside the sign-off's 300 ps about the mean.
+# Early offsets against the clock's target, in ns. The single-port SRAMs
+# (line-above and stream buffer) are clocked early to widen their read
+# path. The stream buffer's read path, into registers at its pins, had
+# 0.45 ns of slack at placement against 1.16 ns into its inputs, since its
+# access takes 6.42 ns. The credit register leaves 4.5 ns of its window to
+# the output pad, so its group is clocked early as well, inside the
+# sign-off's 300 ps about the mean.
 set early [dict create]
 foreach iterm [sram_clock_pins] {
     set inst [$iterm getInst]
@@ -555,7 +558,7 @@ foreach iterm [sram_clock_pins] {
 }
 close $arrival_report
 
-# The line-above SRAM clocks must lead the core registers by 0.3 ns.
+# The single-port SRAM clocks must lead the core registers by 0.3 ns.
 foreach {name offset} $early {
     set lead [expr {$means(core_clk) - [arrival $name rise]}]
     if {$lead < 0.3} {
@@ -672,9 +675,12 @@ foreach object $kept {
     $object setDoNotTouch 1
 }
 
+hold_spares
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
 repair_design_modes -slew_margin 10 -cap_margin 10
 repair_timing -hold  -hold_margin 0.08 -max_utilization 70 -max_buffer_percent 40
+check_spares cts
+release_spares
 detailed_placement
 
 foreach object $kept {

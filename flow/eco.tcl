@@ -179,6 +179,7 @@ while {($setup < 0 || $hold < 0 || [dict size $slow_srams]) && $round < 3} {
     }
 
     keep_balanced 1
+    hold_spares
     if {$setup < 0} {
         repair_timing -setup -setup_margin 0.05 -max_utilization 70
     }
@@ -192,6 +193,8 @@ while {($setup < 0 || $hold < 0 || [dict size $slow_srams]) && $round < 3} {
     # more than 1 ns gets a delay cell right at its pin.
     set delayed_pins [hold_delay_cells $round]
     set hold_delay_count [expr {$hold_delay_count + [llength $delayed_pins]}]
+    check_spares "eco: round $round"
+    release_spares
 
     set locked {}
     foreach inst [$block getInsts] {

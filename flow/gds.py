@@ -12,7 +12,7 @@ import pya
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
-srams = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
+srams = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
 
 
 # KLayout exits with 0 on sys.exit with a message, so a failure prints its

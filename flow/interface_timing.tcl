@@ -24,6 +24,11 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 # The shares follow the trees as built: the panel setup insertion and the
 # ring and scan input hold shares were re-derived from the release build of
 # commit 0759499 (budget sheets, section 9).
+# pix_clk is timed at the 45% end of its duty cycle, which takes 0.650 ns
+# from the panel window at both corners. The panel shares were cut to sum
+# to no more than the window that the parts had on the last builds, their
+# measured sum plus the slack less 0.650 ns: 8.333 ns at the slow corner
+# (commit d252958) and 3.660 ns at the fast corner (commit 0759499).
 set interfaces {
     func {
         link_in     {ports {hl_data[*] hl_valid} side input
@@ -33,7 +38,7 @@ set interfaces {
                      setup {insertion {1.65 0.75} flop {0.40 0.20} route {0.25 0.30} pad {4.55 2.00}}
                      hold  {}}
         panel       {ports {pnl_data[*] pnl_hs pnl_vs pnl_de} side output
-                     setup {insertion {3.00 1.50} flop {0.70 0.28} route {0.35 0.14} pad {4.60 2.00}}
+                     setup {insertion {3.00 1.37} flop {0.45 0.20} route {0.22 0.09} pad {4.55 1.95}}
                      hold  {}}
         ring_in     {ports {rr_din} side input
                      setup {pad {1.05 0.45} route {20.0 10.0} flop {0.60 0.30}}
@@ -61,10 +66,12 @@ set libraries [dict create \
     slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
           sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
           sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+          sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
           sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib} \
     fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
           sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
           sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+          sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
           sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib}]
 # The standard cells' Liberty is the flow platform's, which sign-off's
 # timing reads; pad cells and SRAMs come from the kit.

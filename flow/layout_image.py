@@ -59,7 +59,7 @@ if corner_side is None:
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-srams = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
+srams = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
 lef_files = [
     os.path.join(platform, "lef", "sg13g2_tech.lef"),
     os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
@@ -363,7 +363,8 @@ def pin_edge(instance):
 
 
 # An instance path such as u_core.u_line_slots.g_slot[2].g_colour[1].u_sram
-# is shown as its block (line_slots) over its indices (slot 2 colour 1).
+# is shown as its block (line_slots) over its indices (slot 2 colour 1), and
+# u_core.u_stream_buf.u_sram as its block alone.
 def short_name(path):
     scope = ""
     indices = []
@@ -371,7 +372,7 @@ def short_name(path):
         match = re.match(r"g_(\w+)\[(\d+)\]$", part)
         if match:
             indices.append(f"{match.group(1)} {match.group(2)}")
-        elif not indices and part.startswith("u_") and part != "u_core":
+        elif not scope and part.startswith("u_") and part != "u_core":
             scope = part[2:]
     return scope, " ".join(indices)
 
@@ -381,8 +382,11 @@ for path, master, instance in sram_instances:
     draw("sram_1p" if "_1P_" in master else "sram_2p", box)
     draw("pin_edge", pin_edge(instance))
     scope, indices = short_name(path)
-    label("label", scope, box.center().x, box.center().y + line_height / 2)
-    label("label", indices, box.center().x, box.center().y - line_height / 2)
+    if indices:
+        label("label", scope, box.center().x, box.center().y + line_height / 2)
+        label("label", indices, box.center().x, box.center().y - line_height / 2)
+    else:
+        label("label", scope, box.center().x, box.center().y)
 
 # ----------------------------------------------------------------------------
 # Reserved corner

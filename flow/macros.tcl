@@ -97,17 +97,26 @@ proc nearest_colour {distance colour_of} {
     return $best
 }
 
-set slot_srams  {}
-set above_srams {}
+set slot_srams   {}
+set above_srams  {}
+set stream_srams {}
 foreach inst [$block getInsts] {
     switch [[$inst getMaster] getName] {
-        RM_IHPSG13_2P_512x32_c2_bm_bist { lappend slot_srams $inst }
-        RM_IHPSG13_1P_512x32_c2_bm_bist { lappend above_srams $inst }
+        RM_IHPSG13_2P_512x32_c2_bm_bist { lappend slot_srams   $inst }
+        RM_IHPSG13_1P_512x32_c2_bm_bist { lappend above_srams  $inst }
+        RM_IHPSG13_1P_512x64_c2_bm_bist { lappend stream_srams $inst }
+        default {
+            if {[[$inst getMaster] isBlock]} {
+                error "macros: no place planned for [$inst getName] ([[$inst getMaster] getName])"
+            }
+        }
     }
 }
-if {[llength $slot_srams] != 9 || [llength $above_srams] != 3} {
-    error "macros: expected 9 slot and 3 line-above SRAMs, found [llength $slot_srams] and [llength $above_srams]"
+if {[llength $slot_srams] != 9 || [llength $above_srams] != 3 || [llength $stream_srams] != 1} {
+    error "macros: expected 9 slot, 3 line-above and 1 stream buffer SRAMs, found [llength $slot_srams],\
+        [llength $above_srams] and [llength $stream_srams]"
 }
+set stream_sram [[lindex $stream_srams 0] getName]
 
 # Slot SRAMs take the colour of the panel pads that their read port feeds.
 set sram_colour [dict create]
@@ -162,8 +171,9 @@ set above_width [expr {double([[[lindex $above_srams 0] getMaster] getWidth]) / 
 set channel     $outline(channel)
 set east_x      [expr {$core_side - $slot_width}]
 
-# The east column holds two pairs and a single SRAM below the north strip;
-# what is left of its height goes to the two gaps behind the pairs.
+# Each column holds two pairs and a single SRAM below the north strip, the
+# last green slot in the east column and the stream buffer in the west. What
+# is left of the column height goes to the two gaps behind the pairs.
 set stack       [expr {$core_side - $outline(north_strip) - $outline(slot_y0)}]
 set pair_gap    [expr {($stack - 5 * $slot_height - 2 * $channel) / 2.0}]
 if {$pair_gap < 40.0} {
@@ -173,6 +183,14 @@ set pair_1      $outline(slot_y0)
 set pair_2      [expr {$pair_1 + 2 * $slot_height + $channel + $pair_gap}]
 set top_single  [expr {$pair_2 + 2 * $slot_height + $channel + $pair_gap}]
 puts [format "macros: pin channels %.2f um, gaps behind pairs %.2f um" $channel $pair_gap]
+
+# The stream buffer SRAM is 99 um wider than a slot, so it reaches into the
+# spine, and 28 um lower. It stands against the north strip with its pins
+# facing south across the gap behind the top pair, toward the host FIFO and
+# the unpacker that its logic joins. The north strip is left to the north
+# pads' logic.
+set stream_height [expr {double([[[lindex $stream_srams 0] getMaster] getHeight]) / $dbu}]
+set stream_y      [expr {$core_side - $outline(north_strip) - $stream_height}]
 
 proc above_x {index} {
     global outline above_width
@@ -188,6 +206,7 @@ set plan [list \
     [lindex $slots(red) 1]          0.0  [expr {$pair_1 + $slot_height + $channel}]     R0 \
     [lindex $slots(red) 2]          0.0  $pair_2                                        MX \
     [lindex $slots(green) 0]        0.0  [expr {$pair_2 + $slot_height + $channel}]     R0 \
+    $stream_sram                    0.0  $stream_y                                      R0 \
     [lindex $slots(blue) 0]     $east_x  $pair_1                                        MX \
     [lindex $slots(blue) 1]     $east_x  [expr {$pair_1 + $slot_height + $channel}]     R0 \
     [lindex $slots(blue) 2]     $east_x  $pair_2                                        MX \
@@ -209,7 +228,8 @@ foreach {name x y orient} $plan {
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
-    puts [format "macros: %-50s %-5s %8.2f %8.2f %s" $name [dict get $sram_colour $name] $x $y $orient]
+    set role [expr {$name eq $stream_sram ? "stream" : [dict get $sram_colour $name]}]
+    puts [format "macros: %-50s %-6s %8.2f %8.2f %s" $name $role $x $y $orient]
 }
 
 # ----------------------------------------------------------------------------

@@ -35,8 +35,10 @@ set outline(above_x0)     [expr {$outline(corner_side) + 20.0}]
 set outline(above_gap)     30.0
 # The slot columns stand on the west and east edges as pairs whose pins face
 # each other across a channel, from the height of `slot_y0` up to the
-# north strip, which keeps the north pads' logic. The space that is left
-# goes to the back-to-back gaps between pairs.
+# north strip, which keeps the north pads' logic. Each column ends in one
+# SRAM under the north strip: a slot facing north in the east, and the
+# stream buffer facing south across the gap behind the top pair in the
+# west. The space that is left goes to the back-to-back gaps between pairs.
 set outline(slot_y0)      490.0
 set outline(channel)      120.0
 set outline(north_strip)  257.0

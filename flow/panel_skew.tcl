@@ -29,10 +29,12 @@ set libraries [dict create \
     slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
           sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
           sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+          sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
           sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib} \
     fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
           sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
           sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+          sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
           sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib}]
 # The standard cells' Liberty is the flow platform's, which sign-off's
 # timing reads; pad cells and SRAMs come from the kit.

@@ -70,6 +70,7 @@ estimate_parasitics -placement
 read_extracted $flow_dir/11_route.spef
 
 keep_balanced 1
+hold_spares
 
 # repair_design judges nets by its own estimates, which miss the detour of
 # a route into an SRAM channel. Each net whose extracted slew at an SRAM
@@ -178,6 +179,8 @@ repair_design_modes -slew_margin 40 -cap_margin 20
 # sign-off read the unpacker's worst path at -0.061 ns after it.
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.03 -max_utilization 70 -max_buffer_percent 5
+check_spares post-route
+release_spares
 keep_balanced 0
 
 # Panel skew group

@@ -112,6 +112,8 @@ puts "resize: $panel_outputs panel outputs each driven by sg13g2_sdfrbpq_2 and s
 # Electrical repair
 # ----------------------------------------------------------------------------
 
+hold_spares
+
 # Synthesis leaves one tie cell of each kind. Each tied pin gets its own
 # tie cell beside it: the reset pins of flops without a reset and the SRAMs'
 # unused inputs.
@@ -137,6 +139,8 @@ repair_design_modes -slew_margin 10 -cap_margin 10
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
+check_spares resize
+release_spares
 foreach net $port_nets {
     $net setDoNotTouch 0
 }

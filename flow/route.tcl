@@ -70,6 +70,7 @@ proc global_route_spef {} {
 
 global_route -start_incremental
 keep_balanced 1
+hold_spares
 repair_design_modes -slew_margin 10 -cap_margin 10
 keep_balanced 0
 update_routes
@@ -79,6 +80,8 @@ balance_panel route update_routes
 keep_balanced 1
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
 repair_timing -hold  -hold_margin 0.1 -max_utilization 70 -max_buffer_percent 20
+check_spares route
+release_spares
 keep_balanced 0
 update_routes
 

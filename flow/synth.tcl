@@ -16,7 +16,7 @@ set period_ps  8333
 
 read_liberty -lib $cell_lib
 read_liberty -lib $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
     read_liberty -lib $sram_dir/${macro}_slow_1p08V_125C.lib
 }
 

@@ -32,7 +32,7 @@ proc read_corner_libraries {corner} {
     set names [dict get $corner_libraries $corner]
     read_liberty $platform/lib/sg13g2_stdcell_[dict get $names stdcell].lib
     read_liberty $kit_dir/sg13g2_io/lib/sg13g2_io_[dict get $names io].lib
-    foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
         read_liberty $kit_dir/sg13g2_sram/lib/${macro}_[dict get $names sram].lib
     }
 }
