@@ -17,7 +17,12 @@ each window at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V,
 -40 C). Both corners carry the mode's derates of 5% early and late on cells
 and nets, the 10 pF board load on every output and the board driver model
 ``sg13g2_buf_4`` on every input, clocks included. Setup uncertainty is 3% of
-the period and hold uncertainty 50 ps. All times are in ns.
+the period and hold uncertainty 50 ps. ``pix_clk`` may have a duty cycle of
+45% to 55%. For setup it is timed at the 45% end, with a high time of
+5.844 ns. The 55% end moves its falling edge 1.299 ns later, so the paths
+captured at the rising edge of ``pnl_clk`` or the falling edge of ``pix_clk``
+are timed for hold with 1.349 ns of uncertainty, the 50 ps plus that shift.
+All times are in ns.
 
 Every figure comes from OpenSTA on a sample netlist that holds one port of
 each kind, built as in the chip: the pad cell, the root clock mux
@@ -29,7 +34,7 @@ own constraint files. Each figure names its run and its key in that run, for
 example ``func-slow link_in.setup.data_pad``.
 
 The following table lists the runs. Appendix A gives the commands. The
-shares of sections 2 to 6 were set before the clock trees were built.
+shares of sections 2, 3, 5 and 6 were set before the clock trees were built.
 Section 9 gives the shares re-derived from the trees as built, which
 ``flow/interface_timing.tcl`` holds the chip to.
 
@@ -152,24 +157,33 @@ The 51 panel outputs change on the falling edge of ``pnl_clk`` and must be
 valid 5.2 ns before its rising edge. ``pnl_clk`` is ``pix_clk`` inverted
 through ``sg13g2_inv_1``, the clock gate ``sg13g2_slgcp_1``, a pad driver and
 an output pad, so its rising edge comes from the falling edge of the
-``pix_clk`` input pad. The following table gives the setup check of the
-sample.
+``pix_clk`` input pad. The following table gives the setup and hold checks
+of the sample with ``pix_clk`` at 45% duty, from runs func-slow and
+func-fast at commit cae8efe.
 
 ================================== ========== ========== ==================================
 Term                               Slow       Fast       Key (run func-slow, func-fast)
 ================================== ========== ========== ==================================
 Data arrival at the pin             5.623      2.385     panel.setup (data path)
-Required time at the pin            6.528      3.284     panel.setup (required)
-Slack                               0.905      0.899     panel.setup.slack
-Hold slack                          5.201      5.688     panel.hold.slack
+Required time at the pin            5.879      2.634     panel.setup (required)
+Slack                               0.256      0.249     panel.setup.slack
+Hold slack                          4.551      5.039     panel.hold.slack
 ================================== ========== ========== ==================================
+
+At 45% duty the falling edge of ``pix_clk`` comes 0.650 ns earlier than at
+50%, so the required time and the setup slack are 0.650 ns lower at both
+corners, and the data arrival does not change. The hold check is made
+against the ``pnl_clk`` rising edge one period earlier. It gains the same
+0.650 ns from the earlier edge and loses the 1.299 ns of the 55% end, so
+the hold slack is also 0.650 ns lower.
 
 At the slow corner the ``pix_clk`` pad falls in 0.678 ns and rises in
 0.108 ns (report func-slow.rpt), which moves the rising ``pnl_clk`` edge
 about 0.57 ns later and gives the setup side its margin. Note that the timer
 removes 0.118 ns of common path pessimism between the rising and the falling
-edge of the common pad and mux. Without it the slack is 0.787 ns. The skew
-limit of section 4.2 binds, not this check.
+edge of the common pad and mux. Without it the slack would be about
+0.14 ns. At 45% duty the skew limit of section 4.2 is no longer the only
+tight check, and on the built chip the panel setup check binds (section 9).
 
 4.2 Skew to the falling edge
 ----------------------------
@@ -227,19 +241,11 @@ is then delayed until the project's skew script finds the pnl_clk edge
 midway between the earliest and the latest data change at the slow corner.
 The 150 ps is the spread of the registers about their latest arrival.
 
-The panel shares are given in the following table. The forwarding gate must
-drive its pad through the same ``sg13g2_buf_8`` as the registers, at the same
-distance, so that its pad sees the same input slew.
-
-================================ =========== =========== ===================================
-Share                            Slow        Fast        Check
-================================ =========== =========== ===================================
-Launch clock insertion           1.60        0.70        worst setup path
-Register clock to output         0.45        0.20        worst setup path
-Core route with the pad driver   0.25        0.12        worst setup path
-Output pad at 10 pF              4.60        2.00        worst setup path
-Skew, rising and falling data    1.00        1.00        panel skew script
-================================ =========== =========== ===================================
+The forwarding gate must drive its pad through the same ``sg13g2_buf_8`` as
+the registers, at the same distance, so that its pad sees the same input
+slew. The setup shares of the panel outputs are given in section 9, where
+they were derived from the trees as built and cut to the window at 45% duty.
+The skew limit of section 4.2 is held by the panel skew script (section 7).
 
 5 Register ring
 ===============
@@ -369,10 +375,12 @@ shift_out    slow   21.350   4.547  fail, pad 5.010 (``rr_dout``) over its share
 shift_out    fast   25.430   1.702  fail, pad 2.205 (``rr_dout``) over its share
 ============ ====== ======= ======= =====================================================
 
-Every slack is positive, and the failures are parts over their shares. The
-credit and ring output registers drive an ``sg13g2_buf_2`` that stands
-0.2 pF of wire away from its pad, so the pad input slew is 0.62 to 0.67 ns at
-the slow corner. The panel register behind ``pnl_data[24]`` drives two
+Every slack is positive, and the failures are parts over their shares. These
+runs were made with ``pix_clk`` at 50% duty, so the panel setup slacks are
+0.650 ns higher than at the 45% now timed (section 4.1). The credit and
+ring output registers drive an ``sg13g2_buf_2`` that stands 0.2 pF of wire
+away from its pad, so the pad input slew is 0.62 to 0.67 ns at the slow
+corner. The panel register behind ``pnl_data[24]`` drives two
 loads over 0.05 pF besides its pad driver. The panel skew results are given
 in the following table.
 
@@ -419,24 +427,42 @@ path now enters its first flop with almost no route and the tester's 5 ns
 minimum input delay carries the hold. The tables give the re-derived
 shares. ``make signoff`` from a clean checkout of commit f0ea62d (run
 record "One-pass sign-off of release 1.0") then held every interface to
-them inside the sign-off pass and passed; each figure of the tables below
-appears in that run's interface check output. The following table gives the shares and measured figures at
-the slow corner, in ns, from that release 1.0 run.
+them inside the sign-off pass and passed. Each figure of the tables below
+appears in that run's interface check output, except the panel shares,
+slack and margin, which were re-derived for 45% duty as described below.
 
 On the release 1.1 build (commit 7288e9f, run record "One-pass sign-off of
-release 1.1") the shares stand unchanged, and two measured insertions at
-the slow corner exceed theirs: the credit output's (link_credit setup) is
-1.656 ns against 1.65 ns, which leaves a margin of +0.047 ns with every
-share used, and the panel's is 3.036 ns against 3.00 ns (slack +0.974 ns).
+release 1.1"), timed with ``pix_clk`` at 50% duty, the shares stand
+unchanged, and two measured insertions at the slow corner exceed theirs:
+the credit output's (link_credit setup) is 1.656 ns against 1.65 ns,
+which leaves a margin of +0.047 ns with every share used, and the panel's
+is 3.036 ns against 3.00 ns (slack +0.974 ns).
 The spare flops, as sinks of the tree builder, made the link and pixel
 trees later. Every other share of both corners and modes is met there, and
 fast-corner hold is +0.051 ns. A development build with the spare flops
 left off the trees while they are built (commit d252958, run record
 "Development build with the spare flops off the trees") met every share at
-both corners: credit output insertion 1.581 ns (margin +0.051 ns), panel
-insertion 2.906 ns, fast-corner hold +0.047 ns. That build is not a
-release (its sign-off failed on one clock net's fanout, since fixed), so
-the measured columns below stay those of release 1.0.
+both corners, also at 50% duty: credit output insertion 1.581 ns
+(margin +0.051 ns), panel insertion 2.906 ns, fast-corner hold +0.047 ns.
+That build is not a release (its sign-off failed on one clock net's fanout,
+since fixed), so the measured columns below stay those of release 1.0.
+
+The constraints now time ``pix_clk`` at the 45% end of its duty cycle
+(section 1), which makes the panel window 0.650 ns shorter at both corners.
+With the previous flop, route and pad shares (0.70, 0.35 and 4.60 ns slow,
+0.28, 0.14 and 2.00 ns fast, with a fast insertion share of 1.50 ns) the
+panel margin would fall to -0.415 ns at the slow corner. The panel shares
+were therefore cut to sum to no more than the window that their parts used
+on the last builds, which is the measured parts plus the slack less
+0.650 ns. That window is 8.333 ns at the slow corner on the development
+build of commit d252958 and 3.660 ns at the fast corner on release 1.0.
+The panel slack in the tables is release 1.0's measured slack less
+0.650 ns, and the margin follows from it. Both are derived and were not
+re-run. The panel now binds at the slow corner (+0.015 ns), ahead of the
+credit output (+0.053 ns).
+
+The following table gives the shares and measured figures at the slow
+corner, in ns, from the release 1.0 run.
 
 ============ ======= =================================== ========= ========
 Interface    Check   Shares (measured)                   Slack     Margin
@@ -448,9 +474,9 @@ link_in      hold    insertion 1.85 (1.657), route at    0.656     0.378
 link_credit  setup   insertion 1.65 (1.528), flop 0.40   0.379     0.053
                      (0.339), route 0.25 (0.175), pad
                      4.55 (4.482)
-panel        setup   insertion 3.00 (2.851), flop 0.70   0.976     0.235
-                     (0.389), route 0.35 (0.185), pad
-                     4.60 (4.484)
+panel        setup   insertion 3.00 (2.851), flop 0.45   0.326     0.015
+                     (0.389), route 0.22 (0.185), pad
+                     4.55 (4.484)
 ring_in      setup   flop 0.60 (0.352), route 20.00      40.790    27.142
                      (6.700), pad 1.05 (0.950)
 ring_in      hold    insertion 2.05 (1.946), route at    1.104     0.939
@@ -479,9 +505,9 @@ link_in      hold    insertion 0.80 (0.698), route at    0.835     0.664
 link_credit  setup   insertion 0.75 (0.645), flop 0.20   4.304     3.828
                      (0.144), route 0.30 (0.073), pad
                      2.00 (1.913)
-panel        setup   insertion 1.50 (1.263), flop 0.28   0.894     0.390
-                     (0.163), route 0.14 (0.075), pad
-                     2.00 (1.915)
+panel        setup   insertion 1.37 (1.263), flop 0.20   0.244     0.050
+                     (0.163), route 0.09 (0.075), pad
+                     1.95 (1.915)
 ring_in      setup   flop 0.30 (0.136), route 10.00      44.940    36.986
                      (2.280), pad 0.45 (0.380)
 ring_in      hold    insertion 0.90 (0.801), route at    1.550     1.426
@@ -498,8 +524,8 @@ shift_out    setup   insertion 2.10 (1.442), flop 0.70   24.780    18.656
                      2.20 (1.971)
 ============ ======= =================================== ========= ========
 
-Every interface passes at both corners. The credit output binds, with
-0.053 ns of margin at the slow corner, and its slack is 0.379 ns. The
+Every interface passes at both corners, the panel on derived figures. The
+panel setup binds, with 0.015 ns of margin at the slow corner. The
 panel skew of section 4.2 is judged apart, by ``flow/panel_skew.tcl``, and
 passes on this build (slow lag 0.840 ns, lead 0.797 ns; fast 0.624 and
 0.302 ns).

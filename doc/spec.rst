@@ -629,7 +629,10 @@ core is 4.969 mm2 and its side 2229.1 um, which rounds up to 74 rows of
 30.24 um. The pad ring alone needs a die of 27 x 80 um plus two pad rows and
 corners, about 2800 um, so the core is the larger of the two. The outline is
 frozen at a core of 2237.76 um square (die 3024.0 um) and never grows. The
-chip is built on this outline. Every outline figure is set once in
+chip is built on this outline. The stream buffer's SRAM (section 5.3,
+0.150 mm2) came after the freeze and raises the SRAM area to 1.745 mm2, so
+the first placement with it fills 56.0% of the frozen outline (cells
+0.968 mm2). Every outline figure is set once in
 ``flow/outline.tcl``, and the floorplan, SRAM plan, grid, fill and checks
 read it from there.
 
@@ -645,7 +648,9 @@ Region              Place                                Contents
 reserved corner     x 0 to 400, y 0 to 400               nothing below TopMetal1, fill included
 line-above row      y 60.48, x 420, 866.88, 1313.28      3 single-port SRAMs, pins facing north (MX)
 window band         above the line-above row             window, conflict stage, reconstruction
-west column         x 0, from y 491.4                    red slots 0 to 2 and green slot 0
+west column         x 0, from y 491.4                    red slots 0 to 2, green slot 0, and the
+                                                         stream buffer SRAM at y 1787.94, pins
+                                                         facing south (R0)
 east column         x 1551.84, from y 491.4              blue slots 0 to 2, green slots 1 and 2
 spine               between the columns                  unpacker, block setup, history, decode,
                                                          slot write pipeline
@@ -654,13 +659,17 @@ north region        above the columns                    timing generator, north
 =================== ==================================== ==========================================
 
 Each column holds two facing pairs of two-port SRAMs with a 120 um channel
-each, and the east column one more SRAM facing north, which ends 257 um
-below the core's north edge. The height left over goes to the two gaps
+each and one more SRAM that ends about 257 um below the core's north edge:
+in the east column a slot SRAM facing north, and in the west column the
+stream buffer's 784.48 um wide SRAM, which reaches 99 um into the spine and
+faces south across the 101.5 um gap behind the upper pair, toward the FIFO
+and the unpacker. The height left over goes to the two gaps
 behind the pairs (75.96 um on this outline). Corners snap to the 0.48 um
 site and the 3.78 um row. No SRAM is rotated,
 because its supply pins run upright on Metal4 and the Metal5 straps that join
-them run across. The flow finds each SRAM's colour by tracing its read data
-to the panel pads or to the slot SRAMs. The pad order is given in the pad map
+them run across. The flow finds each slot and line-above SRAM's colour by
+tracing its read data to the panel pads or to the slot SRAMs, and the
+stream buffer's SRAM by its macro. The pad order is given in the pad map
 (rift-tcon pad map). The registers that drive or capture a pad are fixed at
 the core edge in front of their pad, or at the nearest channel mouth.
 

@@ -5,8 +5,10 @@ compressed stream of about 8 bits per pixel on a 12-bit host link at 100 MHz,
 decodes it in 8 x 2 blocks (block prediction, pattern with a 32-colour
 history, midpoint fallback) at one two-pixel column per 120 MHz cycle, and
 drives the panel with two 24-bit pixels per 77 MHz pixel-pair clock. It is
-one flat chip in IHP SG13G2: 95 pads around a core of about 27,400 cells and
-12 SRAMs, with 150 clusters of spare cells for metal-only changes. The
+one flat chip in IHP SG13G2: 95 pads around a core of about 33,100 cells
+(after synthesis) and 13 SRAMs, one of them a 2730-word stream buffer that
+lets the link run ahead of the decoder, with clusters of spare cells for
+metal-only changes. The
 design is specified in the rift-tcon design specification and the rift-tcon
 interface specification (both in `doc/`).
 
@@ -19,7 +21,9 @@ along the south, the standard cells between them and the reserved corner at
 the core's lower left. The same layout drawn by KLayout from the final GDS
 (fill and cell outlines hidden) is `doc/layout_gds.png`, and
 `doc/layout_gds_column.png` shows the lowest SRAM pair of the west slot
-column with its 120 um pin channel and routing.
+column with its 120 um pin channel and routing. That build has 12 SRAMs.
+The current design adds the stream buffer's SRAM at the top of the west
+column, and has been laid out through placement only (see Status).
 
 ## Targets and results
 
@@ -30,8 +34,10 @@ views, the whole sign-off run, the kit's antenna deck and the project's own
 checks, in one pass that ended with exit status 2 in 2 h 26 min. Sign-off's
 verdict was **SIGNOFF PASS** (29 checks passed; lock, frozen, levels,
 faults and record not applicable, the record because that run wrote
-`runs/signoff.csv`). The make target failed on the project's own interface check (two clock
-insertion shares, see Status), so release 1.1 is not signed off. The
+`runs/signoff.csv`). The make target failed on the project's own interface
+check (two clock insertion shares, see Status), so release 1.1 is not
+signed off. That build predates the RTL, constraint and flow changes listed
+under Status, so none of these figures is a figure of the current design. The
 release run (`signoff run signoff/rift_tcon.toml --release -j 12`) on the
 same build gave **SIGNOFF PASS** under the release bars (30 checks passed,
 the record among them with 16 of 16 items; lock, frozen, levels and faults
@@ -91,6 +97,8 @@ module, Python 3 and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make antenna-deck antenna-deck-strict` | the kit's antenna deck, and its stricter copy, on the final GDS |
 | `make eco-trial` | the trial metal-only change (`eco/trial/`) on the spare cells of the routed database, its GDS, and sign-off's `frozen`, `equiv` and `rtl` checks |
 | `make sync-probe` | the synchronizer reset probe of the bench (`tests/sync_probe/run.sh`) |
+| `make reset-domains` | every asynchronous reset comes from `rst_n` or from a flop of the reset flop's own clock (`tests/reset_domains/`, in `make ci`) |
+| `make rate-model` | the link rate model on the rate patterns of the specification, section 3.5, failing on any underrun (outside CI) |
 | `make check-gds-corner check-bond-list` | the reserved corner in the final GDS, the bond list against the pad map |
 | `make update-views` | copies the built small views into `views/`, after a signed-off build |
 
@@ -102,38 +110,55 @@ over a kept `build/` folder redoes only the stages whose inputs changed.
 
 ## RTL freeze
 
-The RTL is frozen at commit f3da3fd. The core outline is frozen at 2237.76 um
-square (die 3024.0 um); its derivation is in the specification, section
-10.1. The outline never grows: release 1.1's spare cells fit inside it.
+The RTL was frozen at commit f3da3fd and reopened for three faults: a
+stream within the rate bound could underrun, the syncs took the old
+polarity for two edges after `rst_n` asserted, and soft resets cleared
+flops between clock edges (commits bd61ba6 to 2c40617). The core outline is
+frozen at 2237.76 um square (die 3024.0 um); its derivation is in the
+specification, section 10.1. The outline never grows: the spare cells and
+the stream buffer's SRAM fit inside it.
 
 ## Status
 
 The figures above come from the build of commit 7288e9f, and the views in
-`views/` are that build's. Later commits add the metal-only ECO stage and
-its trial (`flow/eco_*.tcl`, `eco/`, `signoff/eco_trial.toml` and the
-Makefile's ECO rules, with the GDS steps moved into a recipe that both GDS
-rules share), the ECO stage's antenna repair on spare NAND2 inputs, a
-header on the spare list, run records and documents, and they change two
-flow stages: the clock stage leaves the spare flops off the trees while
-they are built and hangs each on its tree through a buffer of its own
-(8495885, f3ccfa7), and the route stage starts its antenna repair from a
-whole global route with diodes only (d252958). No release build of those
-stages has been made yet. Release 1.0 stays buildable from commit f0ea62d
-(rift-tcon release notes, section 2.6).
+`views/` are that build's. Release 1.0 (commit f0ea62d) is the signed-off
+layout and stays buildable from its commit (rift-tcon release notes,
+section 2.6).
 
-Closed: the specification and interface, the design review table, the pad
-map and bond list, the integration notes, the reference model and its
-cases, the RTL (frozen), the bench, coverage and mutants, the constraints of
-both modes, and the flow from synthesis through spare cells, an ECO stage
-and a sealed and filled GDS on the frozen outline. On the build of commit
-7288e9f, sign-off gives SIGNOFF PASS and every own check passes except the
-interface shares. Release 1.0 (commit f0ea62d) is the signed-off layout,
-and the rift-tcon release notes, in `doc/`, give both releases.
+Since that build the design has changed in the RTL, the constraints and
+the flow, and the changed design has been laid out through placement only
+(`make flow-ci`: 43,353 cells placed with 2,669 spares in 157 clusters,
+utilization 56.0% of the frozen outline, floorplan and scan check pass,
+early sign-off passes):
 
-Open: `interface_budgets` in `signoff/pending` (two clock insertion shares
-at the slow corner, first item below), and release 1.1 itself, which needs
-a build of the current clock and route stages for its views and then the
-one-pass `make signoff` from a clean checkout.
+- A 2730-word stream buffer in one 512 x 64 SRAM between the host FIFO and
+  the unpacker, and an unpacker that takes two words a cycle, so that a
+  stream within the rate bound plays for any mix and order of block sizes
+  (specification, sections 3.5 and 5.3; run record "The link rate and the
+  stream buffer"). The bench case `rate_mix` underran on the old design
+  (144 underruns) and passes; the rate model (`make rate-model`) needs
+  1771 and 2168 words for the two worst patterns found and finds no
+  underrun at 2730.
+- Soft resets assert and release at each domain's clock edges, so no soft
+  reset clears a flop between edges (`make reset-domains`, in `make ci`,
+  failed on the old RTL), and the panel syncs take the reset polarity from
+  the first `pix_clk` edge in `rst_n` (bench case `sync_reset`).
+- Mode func times the panel outputs at a 45% `pix_clk` high time and hold
+  at the 55% end; the panel shares of the budget sheets were cut to the
+  shorter window.
+- Every repair stage keeps the spare flops at their size, which a
+  development build had broken (DPL-0033).
+
+Closed: the specification and interface (with the review of the changed
+architecture, rift-tcon design review, L1 to L5), the pad map and bond
+list, the reference model and its cases, the rate model, the constraints of
+both modes, and the flow through placement with the new SRAM.
+
+Open: the layout of the changed design and its one-pass `make signoff`
+from a clean checkout, and with it every layout figure, the views, the
+integration notes' measured figures and the release notes; the
+`interface_budgets` item in `signoff/pending`; the bench runs listed
+below.
 
 Noted:
 
