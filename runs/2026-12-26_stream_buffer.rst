@@ -2,9 +2,9 @@
 .. 2026-12-26_stream_buffer.rst -- the link rate and the stream buffer
 .. ----------------------------------------------------------------------------
 
-===================================
+=====================================
  The link rate and the stream buffer
-===================================
+=====================================
 
 1 Purpose
 =========
