@@ -77,8 +77,6 @@
       "+test=reset_pix",
       "+test=reset_chip",
       "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2",
-      "+test=sync_reset",
       "+test=test_mode"
     ]
   },

@@ -15,7 +15,8 @@ the chip only at its pins and instantiates ``rift_tcon`` once as ``dut``. It
 builds with Verilator (``--binary --timing``) and takes one run per
 ``+test=NAME`` argument, with ``+period_ns`` setting the core clock. Every run
 ends in ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of 2 ms of
-simulated time (3 ms for ``workload`` and ``reset_random``).
+simulated time (3 ms for ``workload``, 5 ms for ``rate_mix`` and 6 ms for
+``reset_random``).
 
 Each clock runs at its specified period from a random phase. The reset
 ``rst_n`` is held low for 100 ns, the specification's minimum. A run takes
@@ -29,11 +30,15 @@ The bench contains four parts.
   edge, where it already holds its value for the next edge. It counts one
   credit per edge at which ``hl_credit`` is 1 and sends a word in every cycle
   after one in which it holds a credit. Data change at a random time from
-  1.0 to 4.5 ns after the edge, inside the input window. The model zeroes its
-  count when a reset of the link or decoder starts and checks that the first
-  32 credits come in 32 successive cycles, that ``hl_credit`` is 0 in reset
-  and that it never holds more than 32 credits. In test mode it follows
-  ``core_clk``, which then clocks the link.
+  1.0 to 4.5 ns after the edge, inside the input window. It stops sending
+  before the ring frame that sets ``LINK_RST`` or ``DEC_RST``, counts the
+  credits that still come during the frame, and zeroes its count at the
+  first rr_clk edge after it. It checks that ``hl_credit`` is 0 from 63.3 ns
+  after the rr_clk edge that samples the frame's last bit until the release,
+  that the first 32 credits after a release come in 32 successive cycles
+  and that it never holds more than 32 credits. A case can be sent several
+  times over in one stream. In test mode the model follows ``core_clk``,
+  which then clocks the link.
 * The register ring master sends 25-bit frames as in section 4.1 of the
   interface specification. It drives ``rr_din`` 20 ns after the rising edge
   and reads ``rr_dout`` 60 ns after it. In test mode it follows ``core_clk``
@@ -54,7 +59,10 @@ The bench contains four parts.
 A stream frame is mapped onto the panel frame that the decoder must join.
 Streams start at the release of ``PIX_RST`` or at least 2 us from any panel
 frame start, so the frame that the decoder joins is known. Frames that a
-reset abandons leave the map. A run fails when a mapped frame is not seen.
+reset abandons leave the map. ``PIX_RST`` alone leaves the words that the
+chip has taken in its FIFO and stream buffer, up to 2762 of them, so the
+frames held there are mapped ahead of any stream sent after the release. A
+run fails when a mapped frame is not seen.
 
 The testbench sizes the horizontal blanking of the small cases so that one
 line time covers the largest block row of the case at 80% of the link rate.
@@ -106,20 +114,30 @@ others in the design specification.
        vector can be out of range, so that error is not in the case.
      - 3.6, 6.2
    * - ``rate_mix``
-     - Case rate_mix, two frames of 1920 x 8 at the reset timing with 8
-       active lines, the link at its full rate. Each block row holds 165
+     - Two cases at the reset timing, the link at its full rate. Case
+       rate_mix has two frames of 1920 x 8 whose block rows hold 165
        midpoint blocks of 6 bits and 75 prediction blocks of 400 bits, the
-       small ones first in even rows and last in odd rows, and takes 2583 or
-       2584 words, within the rate bound. No underrun, every pixel and every
-       counter.
-     - 3.5, 6.3, I 2.2
+       small ones first in even rows and last in odd rows, 2583 or 2584
+       words each. Case rate_stuffed follows, one frame of 1920 x 80 whose
+       block rows hold 38 prediction blocks of 400 bits with every residual
+       -1, so that each whole residual word is 0xFFF and stuffed, and 202
+       midpoint blocks of 6 bits, large ones first in even rows, 2558 to
+       2560 words each. Every row is within the rate bound. Every pixel and
+       every counter, no underrun in either case, and exactly 60 x 8 for the
+       panel frame between them, which the decoder does not join.
+     - 3.5, 5.3, 6.3, I 2.2
    * - ``credits``
-     - 32 credits after reset and none more without a word. Words sent with
-       the FIFO full and no credit are dropped, counted exactly in
-       ``STAT_DROPPED`` and kept out of the stream. Words sent in
-       ``LINK_RST`` are not counted. 32 credits after ``LINK_RST`` and after
-       ``DEC_RST``, one credit per word read.
-     - 5.2, I 2.2, I 5
+     - 32 credits after reset and none more without a word. With the panel
+       in reset the decoder waits to join, and case frames, sent three
+       times over, fills FIFO and stream buffer until credits stop. The chip must
+       then have taken 2762 to 2795 words: 32 in the FIFO and 2730 in the
+       buffer, and at most the rest of the buffer's stage and queue (204
+       bits), the marker, the 12 payload words and the two-word stage of
+       the unpacker beyond. Words sent with the FIFO full and no credit are
+       dropped, counted exactly in ``STAT_DROPPED`` and kept out of the
+       stream. Words sent in ``LINK_RST`` are not counted. 32 credits after
+       ``LINK_RST`` and after ``DEC_RST``, one credit per word read.
+     - 5.2, 5.3, I 2.2, I 5
    * - ``ring``
      - ID, reset value of every register, read back, bits above each range,
        writes to read-only registers and to unused addresses, W1C of
@@ -135,12 +153,16 @@ others in the design specification.
        the commits fall on both sides of the frame start.
      - 7, 8, I 4
    * - ``reset_link``
-     - ``LINK_RST`` of minimum length in mid-frame, and with the FIFO full,
-       no credit held and the panel in vertical blanking. Words in every
-       cycle around each release until the first credit. The first word goes
-       out in the cycle after the first credit. The next full frames match at
-       the right lines, and the counters agree.
-     - 2.2, 2.3, 5.2, I 2.2
+     - Case frames sent four times over, so that FIFO and stream buffer
+       fill while the decoder follows the panel. ``LINK_RST`` of minimum
+       length in mid-frame with the buffer full, and at the first vertical
+       blanking that finds FIFO and buffer full and no credit held. Credits
+       may come until 63.3 ns after the rr_clk edge of the ``CTRL`` frame
+       and never after. Words in every cycle around each release until the
+       first credit. The first word goes out in the cycle after the first
+       credit. The next full frames match at the right lines, and the
+       counters agree.
+     - 2.2, 2.3, 5.2, 5.3, I 2.2
    * - ``reset_dec``
      - As ``reset_link`` for ``DEC_RST``. The panel raster runs on unbroken
        and underruns are counted.
@@ -153,25 +175,31 @@ others in the design specification.
        Then ``PIX_RST`` with the decoder idle.
      - 2.2, 6.2, 7, I 3.2
    * - ``reset_chip``
-     - ``rst_n`` of 100 ns in mid-frame, in vertical blanking and with every
-       soft reset set. Words in every cycle around the release, a ring read
-       of ``ID`` in the first ring cycle after the synchronizer releases, the
-       full frames after it.
-     - 2.2, 2.3, I 2.2, I 4.1
+     - Idle outputs from the second pix_clk edge at power-up. ``rst_n`` of
+       100 ns in mid-frame, in vertical blanking and with every soft reset
+       set. Words in every cycle around the release, a ring read of ``ID``
+       in the first ring cycle after the synchronizer releases, the full
+       frames after it. Then, with SYNC_POL 2 running, ``rst_n`` falls
+       between two pix_clk edges while both syncs are active, and from the
+       next edge until ``PIX_RST`` clears hsync is 0, vsync 1, ``pnl_de``
+       and ``pnl_data`` 0. ``PIX_RST`` written to take effect in the same
+       place keeps SYNC_POL 2, so from the first pix_clk edge in reset the
+       syncs show 1 and 0.
+     - 2.2, 2.3, I 2.2, I 3.2, I 4.1
    * - ``reset_random``
-     - Six resets from random points of the traffic, each of ``LINK_RST``,
-       ``DEC_RST`` and ``PIX_RST`` alone or together at minimum length,
-       ``rst_n`` alone, or ``rst_n`` during soft resets. The next full frame
-       after each matches. Run with two seeds.
-     - 2.2, 2.3
-   * - ``sync_reset``
-     - Idle outputs from the second pix_clk edge at power-up. With SYNC_POL 2
-       running, ``rst_n`` falls between two pix_clk edges while both syncs
-       are active, and from the next edge until ``PIX_RST`` clears hsync is
-       0, vsync 1, ``pnl_de`` and ``pnl_data`` 0. ``PIX_RST`` written to
-       take effect in the same place keeps SYNC_POL 2, so from the first
-       pix_clk edge in reset the syncs show 1 and 0.
-     - 2.2, I 3.2
+     - Two sequences of six resets in one run, the first from ``+seed`` and
+       the second from the next seed, each from power-up. The twelve resets
+       are each of the nine kinds once and three more, in random order:
+       ``LINK_RST``, ``DEC_RST`` and ``PIX_RST`` alone or together at
+       minimum length, ``rst_n`` alone, or ``rst_n`` during soft resets,
+       each from a random point of the traffic. Before ``PIX_RST`` alone the
+       host ends the frame that it is sending and stops. The decoder
+       abandons its frame at the release unless the panel had read the last
+       chunk of line V_ACTIVE - 4, which its last block row waits for,
+       before the reset. The frames held in the chip then follow in order,
+       one per panel frame, ahead of the stream sent after the release. The
+       next full frames after each reset match.
+     - 2.2, 2.3, 3.6, 5.3, 6.1
    * - ``test_mode``
      - ``test_mode`` rises while ``PIX_RST`` holds the panel with a commit
        pending, and the raster starts at once with the committed bank, clocked
@@ -229,15 +257,42 @@ review (rift-tcon design review) that the testbench can reach.
      - ``reset_pix`` (commit pending in ``PIX_RST``)
    * - C4
      - ``ring`` (commits around a frame start)
+   * - L1
+     - ``rate_mix`` (cases rate_mix and rate_stuffed, no underrun) and
+       ``credits`` (words that FIFO and stream buffer take)
+   * - L4
+     - ``reset_link`` and ``reset_dec`` (credits until 63.3 ns after the
+       ring edge, FIFO and stream buffer full at the reset),
+       ``reset_random``
+   * - L5
+     - ``reset_random`` (frames held in the stream buffer across
+       ``PIX_RST`` alone)
 
 4 Limits
 ========
 
 The resets land at random points, so the cycles of each transfer between
-clocks that they hit are sampled and not enumerated. Scan shift is not run
+clocks that they hit are sampled and not enumerated. ``PIX_RST`` alone is
+never made to take effect within 24 pixel pairs of the panel's read of the
+last chunk of line V_ACTIVE - 4, because the specification does not give to
+the cycle whether the decoder then ends its frame. Because the host ends
+its frame before ``PIX_RST`` alone, no run cuts a frame there and lets the
+next stream's marker end it short. Scan shift is not run
 by this testbench. The exact count of underruns and of words dropped around
 a release depends on synchronizer timing, so the bench checks them against
 bounds.
+
+Case rate_stuffed has 40 block rows, which keeps the run near 8 s. The rate
+model (``make rate-model``) puts the first underrun of this pattern at row
+4 with a buffer of 1024 words, at row 14 with 2000 words and at row 34 with
+2100 words, and finds none in 40 rows at 2130 words. The run therefore
+catches a buffer about 70 words or more below the threshold of 2168 words,
+but not one just below it, whose first underrun comes after 100 or more
+rows. Against the RTL of commit f7eb918, whose buffer held 1024 words, the
+run fails as the model predicts: the first wrong pixels are in line 8 at
+column 202 (block row 4, chunk 6), ``STAT_UNDERRUN`` reads 4560 where 480
+are expected, and the frame ends late. The run ``credits`` fails there too,
+with 1078 words taken.
 
 A lost reset on the second flop of a synchronizer cannot be seen at the
 pins while the clocks run through the reset: the flop takes the cleared

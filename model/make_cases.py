@@ -729,6 +729,63 @@ def check_rate_mix(result, words, width):
 
 
 # ----------------------------------------------------------------------------
+# Case: rate_stuffed
+# ----------------------------------------------------------------------------
+
+# Each block row holds 38 prediction blocks of 400 bits, whose residuals of -1
+# make every whole residual word 0xFFF and so stuffed, and 202 midpoint blocks
+# of 6 bits, large run first in even rows and last in odd rows. The small runs
+# of two rows meet in runs of 404 blocks, which need the deepest stream
+# buffer of the patterns that the rate model knows.
+RATE_STUFFED_SMALL  = 202
+RATE_STUFFED_LARGE  = 38
+RATE_STUFFED_HEIGHT = 80
+
+
+def rate_stuffed_large(rng):
+    return prediction_block(0, rng.between(1, SEARCH_RANGE), 0, 8, [-1] * BLOCK_VALUES, SEARCH_RANGE)
+
+
+def rate_stuffed_case():
+    width = 1920
+    height = RATE_STUFFED_HEIGHT
+    rng = Random(8)
+    writer = StreamWriter()
+    blocks = []
+    for row in range(height // BLOCK_LINES):
+        small = [midpoint_block(8, []) for _ in range(RATE_STUFFED_SMALL)]
+        large = [rate_stuffed_large(rng) for _ in range(RATE_STUFFED_LARGE)]
+        blocks += large + small if row % 2 == 0 else small + large
+    writer.frame(blocks)
+    return writer.words, width, height
+
+
+def check_rate_stuffed(result, words, width):
+    blocks = width // BLOCK_COLUMNS
+    rows = RATE_STUFFED_HEIGHT // BLOCK_LINES
+    require(blocks == RATE_STUFFED_SMALL + RATE_STUFFED_LARGE, 'rate_stuffed row is not %d blocks' % blocks)
+    require(len(result.frames) == 1 and result.frames[0].outcome == 'complete',
+            'rate_stuffed case does not hold one whole frame')
+    for record in result.records:
+        large = (record.block < RATE_STUFFED_LARGE) if record.row % 2 == 0 else (record.block >= RATE_STUFFED_SMALL)
+        header = record.header
+        if large:
+            require(record.mode == MODE_PREDICTION and header.dy == 0 and header.q == 0 and header.k == 8,
+                    'rate_stuffed row %d block %d is not a k = 8 prediction' % (record.row, record.block))
+        else:
+            require(record.mode == MODE_MIDPOINT and header.q == 8,
+                    'rate_stuffed row %d block %d is not a q = 8 midpoint' % (record.row, record.block))
+
+    # 384 residual bits hold at least 31 whole words, whatever the alignment
+    require(result.stuffed_words >= rows * RATE_STUFFED_LARGE * 31,
+            'rate_stuffed has only %d stuffed words' % result.stuffed_words)
+    bound = rate_bound_words(width)
+    require(len(result.row_words) == rows and all(count <= bound for count in result.row_words),
+            'rate_stuffed block row above the rate bound of %d' % bound)
+    print('rate_stuffed  block row words %d to %d' % (min(result.row_words), max(result.row_words)))
+
+
+# ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
 
@@ -799,12 +856,13 @@ def build_case(name, maker, check):
 
 
 CASES = [
-    ('workload', workload_case, check_workload),
-    ('modes',    modes_case,    check_modes),
-    ('narrow',   narrow_case,   check_narrow),
-    ('errors',   errors_case,   check_errors),
-    ('frames',   frames_case,   check_frames),
-    ('rate_mix', rate_mix_case, check_rate_mix),
+    ('workload',     workload_case,     check_workload),
+    ('modes',        modes_case,        check_modes),
+    ('narrow',       narrow_case,       check_narrow),
+    ('errors',       errors_case,       check_errors),
+    ('frames',       frames_case,       check_frames),
+    ('rate_mix',     rate_mix_case,     check_rate_mix),
+    ('rate_stuffed', rate_stuffed_case, check_rate_stuffed),
 ]
 
 
@@ -821,7 +879,7 @@ def main():
             print('make_cases: %s' % error, file=sys.stderr)
             return 1
         write_case(arguments.out, name, words, width, height, result)
-        print('%-9s %4d x %-3d frames %2d  words %6d  largest row %5d of %5d  stuffed %3d'
+        print('%-12s %4d x %-3d frames %2d  words %6d  largest row %5d of %5d  stuffed %3d'
               % (name, width, height, len(result.frames), len(words),
                  result.largest_row_words(), rate_bound_words(width), result.stuffed_words))
     return 0

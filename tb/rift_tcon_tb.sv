@@ -14,9 +14,16 @@ module rift_tcon_tb;
   localparam real PIX_PERIOD     = 12.987;
   localparam real RR_PERIOD      = 100.0;
   localparam real CHIP_RESET_NS  = 100.0;
+  localparam real LINK_RESET_NS  = 63.3;
+
+  localparam int  FIFO_WORDS     = 32;
+  localparam int  BUFFER_WORDS   = 2730;
+  localparam int  BUFFER_BITS    = 512 * 64 + 76 + 128;   // SRAM, stage and queue
+  localparam int  UNPACKER_WORDS = 2 + 12 + 2;            // marker, payload, word stage
+  localparam int  PIX_RST_CLEAR  = 24;
 
   localparam int  STREAM_WORDS   = 1 << 17;
-  localparam int  PIXEL_WORDS    = 1 << 17;
+  localparam int  PIXEL_WORDS    = 1 << 18;
   localparam int  CASE_SLOTS     = 2;
   localparam int  MAX_FRAMES     = 64;
   localparam int  ERROR_PRINTS   = 40;
@@ -411,8 +418,10 @@ module rift_tcon_tb;
   bit host_junk;
   int host_credits;
   bit credit_pending;
+  int stream_first;
   int stream_pos;
   int stream_end;
+  int stream_passes_left;
   int words_sent;
   int junk_sent;
   int uncredited_left;
@@ -429,8 +438,10 @@ module rift_tcon_tb;
     host_junk           = 1'b0;
     host_credits        = 0;
     credit_pending      = 1'b0;
+    stream_first        = 0;
     stream_pos          = 0;
     stream_end          = 0;
+    stream_passes_left  = 0;
     words_sent          = 0;
     junk_sent           = 0;
     uncredited_left     = 0;
@@ -464,6 +475,10 @@ module rift_tcon_tb;
       stream_pos++;
       host_credits--;
       words_sent++;
+      if (stream_pos == stream_end && stream_passes_left > 0) begin
+        stream_pos = stream_first;
+        stream_passes_left--;
+      end
     end else if (uncredited_left > 0 && host_credits == 0 && ($urandom % 3) != 0) begin
       hl_valid = 1'b1;
       hl_data  = junk_word();
@@ -546,6 +561,15 @@ module rift_tcon_tb;
       end
     end
   end
+
+  // words FIRST up to LAST of the stream memory, PASSES times over
+  task automatic host_queue(input int first, input int last, input int passes);
+    stream_first       = first;
+    stream_pos         = first;
+    stream_end         = last;
+    stream_passes_left = passes - 1;
+    host_enable        = 1'b1;
+  endtask
 
   // Credits seen before a reset starts are void.
   task automatic host_reset_start();
@@ -675,8 +699,8 @@ module rift_tcon_tb;
   // stream frames expected in panel frames
   int map_slot;
   int map_first;
-  int map_frame0;
   int map_count;
+  int map_frame [$];              // case frame of each mapped panel frame
   int frames_expected;
   int frames_checked;
   int frame_pixel_errors;
@@ -710,7 +734,6 @@ module rift_tcon_tb;
     raster_errors      = 0;
     map_slot           = 0;
     map_first          = 0;
-    map_frame0         = 0;
     map_count          = 0;
     frames_expected    = 0;
     frames_checked     = 0;
@@ -757,7 +780,7 @@ module rift_tcon_tb;
     int          frame;
     int          index;
     logic [23:0] expected;
-    frame    = mon_frame - map_first + map_frame0;
+    frame    = map_frame[mon_frame - map_first];
     index    = case_pixel_base[map_slot]
              + (frame * case_info[map_slot][INFO_HEIGHT] + mon_line) * case_info[map_slot][INFO_WIDTH] + x;
     expected = pixel_mem[index][23:0];
@@ -857,10 +880,10 @@ module rift_tcon_tb;
         if (frame_mapped(mon_frame)) begin
           frames_checked++;
           $display("%0.3f ns: panel frame %0d checked against case %s frame %0d", $realtime,
-                   mon_frame, case_name[map_slot], mon_frame - map_first + map_frame0);
+                   mon_frame, case_name[map_slot], map_frame[mon_frame - map_first]);
           if (frame_pixel_errors > 0) begin
             fail($sformatf("panel frame %0d (case %s frame %0d): %0d pixels differ in %0d lines from line %0d to %0d",
-                           mon_frame, case_name[map_slot], mon_frame - map_first + map_frame0,
+                           mon_frame, case_name[map_slot], map_frame[mon_frame - map_first],
                            frame_pixel_errors, frame_bad_lines, frame_first_bad_line, frame_last_bad_line));
           end
         end
@@ -992,22 +1015,37 @@ module rift_tcon_tb;
       $display("%0.3f ns: panel frames %0d to %0d no longer expected", $realtime,
                map_first + keep, map_first + map_count - 1);
       frames_expected -= map_count - keep;
+      while (map_frame.size() > keep) void'(map_frame.pop_back());
       map_count = keep;
     end
   endtask
 
-  task automatic map_frames(input int slot, input int first_panel, input int frame0, input int count);
+  // FRAMES[i] of case SLOT in panel frame FIRST_PANEL + i
+  task automatic map_frame_list(input int slot, input int first_panel, input int frames [$]);
+    string listed;
     if (int'(timing_next_valid ? timing_next.h_active : timing_now.h_active) != case_info[slot][INFO_WIDTH] ||
         int'(timing_next_valid ? timing_next.v_active : timing_now.v_active) != case_info[slot][INFO_HEIGHT]) begin
       fail($sformatf("case %s mapped onto a panel of another size", case_name[slot]));
     end
-    $display("%0.3f ns: case %s frames %0d to %0d expected in panel frames %0d to %0d",
-             $realtime, case_name[slot], frame0, frame0 + count - 1, first_panel, first_panel + count - 1);
+    listed = "";
+    foreach (frames[i]) listed = {listed, (i == 0) ? "" : " ", $sformatf("%0d", frames[i])};
+    $display("%0.3f ns: case %s frames %s expected in panel frames %0d to %0d",
+             $realtime, case_name[slot], listed, first_panel, first_panel + frames.size() - 1);
     map_slot        = slot;
     map_first       = first_panel;
-    map_frame0      = frame0;
-    map_count       = count;
-    frames_expected += count;
+    map_frame       = frames;
+    map_count       = frames.size();
+    frames_expected += frames.size();
+  endtask
+
+  // COUNT frames of case SLOT from FRAME0 on, PASSES times over
+  task automatic map_frames(input int slot, input int first_panel, input int frame0, input int count,
+                            input int passes = 1);
+    int frames [$];
+    for (int pass = 0; pass < passes; pass++) begin
+      for (int i = 0; i < count; i++) frames.push_back(frame0 + i);
+    end
+    map_frame_list(slot, first_panel, frames);
   endtask
 
   task automatic wait_mapped_done();
@@ -1064,7 +1102,7 @@ module rift_tcon_tb;
     stage                     = "start";
   end
 
-  task automatic stream_start(input int slot, input int first_frame, input int frames);
+  task automatic stream_start(input int slot, input int first_frame, input int frames, input int passes = 1);
     int first_word;
     int end_word;
     if (first_frame + frames > case_markers[slot]) begin
@@ -1074,23 +1112,22 @@ module rift_tcon_tb;
     first_word = case_frame_offset[slot][first_frame];
     if (first_frame + frames < case_markers[slot]) end_word = case_frame_offset[slot][first_frame + frames];
     else end_word = case_info[slot][INFO_WORDS];
-    stream_pos  = case_stream_base[slot] + first_word;
-    stream_end  = case_stream_base[slot] + end_word;
-    host_enable = 1'b1;
-    map_frames(slot, mon_frame + 1, first_frame, frames);
+    if (passes > 1 && (first_frame != 0 || end_word != case_info[slot][INFO_WORDS])) begin
+      fail("only a whole case is sent more than once");
+    end
+    host_queue(case_stream_base[slot] + first_word, case_stream_base[slot] + end_word, passes);
+    map_frames(slot, mon_frame + 1, first_frame, frames, passes);
   endtask
 
   task automatic stream_send(input int slot, input int first_frame, input int frames);
-    stream_pos  = case_stream_base[slot] + case_frame_offset[slot][first_frame];
-    if (first_frame + frames < case_markers[slot]) stream_end = case_stream_base[slot] + case_frame_offset[slot][first_frame + frames];
-    else stream_end = case_stream_base[slot] + case_info[slot][INFO_WORDS];
-    host_enable = 1'b1;
+    int end_word;
+    if (first_frame + frames < case_markers[slot]) end_word = case_frame_offset[slot][first_frame + frames];
+    else end_word = case_info[slot][INFO_WORDS];
+    host_queue(case_stream_base[slot] + case_frame_offset[slot][first_frame], case_stream_base[slot] + end_word, 1);
   endtask
 
   task automatic stream_whole_case(input int slot);
-    stream_pos  = case_stream_base[slot];
-    stream_end  = case_stream_base[slot] + case_info[slot][INFO_WORDS];
-    host_enable = 1'b1;
+    host_queue(case_stream_base[slot], case_stream_base[slot] + case_info[slot][INFO_WORDS], 1);
     map_frames(slot, mon_frame + 1, 0, case_info[slot][INFO_FRAMES]);
   endtask
 
@@ -1117,15 +1154,15 @@ module rift_tcon_tb;
     ring_write(REG_CTRL, 16'(value));
     ctrl_value = value;
 
-    if ((set_bits & (CTRL_LINK | CTRL_DEC)) != 0) begin
-      host_reset_start();
-      map_truncate();
-    end
     if ((set_bits & CTRL_PIX) != 0) begin
       map_truncate();
       mon_armed  = 1'b0;
       mon_synced = 1'b0;
       pix_idle_start();
+    end
+    if ((set_bits & (CTRL_LINK | CTRL_DEC)) != 0) begin
+      link_reset_start();
+      map_truncate();
     end
     if ((clear_bits & (CTRL_LINK | CTRL_DEC)) != 0 && (value & (CTRL_LINK | CTRL_DEC)) == 0) begin
       releases_since_chip_reset++;
@@ -1133,6 +1170,17 @@ module rift_tcon_tb;
     if ((clear_bits & CTRL_PIX) != 0) begin
       monitor_release();
     end
+  endtask
+
+  // Credits can still come until the link reset asserts, at most 63.3 ns
+  // after the edge that samples the last CTRL bit, and hl_credit must be 0
+  // from then on. The host drops its count at the next rr_clk edge.
+  task automatic link_reset_start();
+    host_enable = 1'b0;
+    if ($realtime < ring_last_edge + LINK_RESET_NS) #(ring_last_edge + LINK_RESET_NS - $realtime);
+    link_in_reset = 1'b1;
+    @(posedge rr_clk);
+    host_reset_start();
   endtask
 
   // Idle outputs are checked from three pixel cycles after the reset starts
@@ -1253,11 +1301,11 @@ module rift_tcon_tb;
   endtask
 
   // program, commit, queue the stream, then let the panel start
-  task automatic start_case(input int slot, input timing_t timing, input bit whole);
+  task automatic start_case(input int slot, input timing_t timing, input bit whole, input int passes = 1);
     program_timing(timing);
     commit(1'b0);
     if (whole) stream_whole_case(slot);
-    else stream_start(slot, 0, case_markers[slot]);
+    else stream_start(slot, 0, case_markers[slot], passes);
     ctrl_write(0);
   endtask
 
@@ -1408,16 +1456,51 @@ module rift_tcon_tb;
     run_case("errors");
   endtask
 
-  // Standard line time with 8 active lines. Every block row is within the
-  // rate bound, but 165 small blocks stand next to 75 large ones.
+  // Standard timing, every block row within the rate bound. Case rate_mix
+  // has 8 active lines with 165 small blocks next to 75 large ones in each
+  // block row. Case rate_stuffed follows with 80 active lines, where 202
+  // small blocks stand next to 38 large ones whose words are all stuffed.
   task automatic test_rate_mix();
+    int mix_last;
+    int unjoined;
     run_case("rate_mix");
+    load_case(1, "rate_stuffed");
+    if (error_count > 0) return;
+    if (case_info[1][INFO_WIDTH] != int'(TIMING_RESET.h_active)) begin
+      fail("case rate_stuffed is not as wide as the reset timing");
+    end
+
+    stage = "rate_stuffed stream";
+    mix_last = map_first + map_count - 1;
+    wait_safe(4.0 * 25.0 * RR_PERIOD);
+    shadow.v_active = 16'(case_info[1][INFO_HEIGHT]);
+    ring_write(REG_V_ACTIVE, shadow.v_active);
+    commit(1'b0);
+    stream_whole_case(1);
+    unjoined = map_first - mix_last - 1;
+    wait_mapped_done();
+
+    // the frames between the cases are not joined, so each chunk counts
+    stage = "rate_stuffed counters";
+    snapshot();
+    check_equal("STAT_BLOCKS", (stat[STAT_BLOCKS_HI] << 16) | stat[STAT_BLOCKS_LO],
+                case_info[0][INFO_BLOCKS] + case_info[1][INFO_BLOCKS]);
+    check_equal("STAT_FRAMES", stat[STAT_FRAMES], case_info[0][INFO_DONE] + case_info[1][INFO_DONE]);
+    check_equal("STAT_ERRORS", stat[STAT_ERRORS], case_info[0][INFO_ERRORS] + case_info[1][INFO_ERRORS]);
+    check_equal("STAT_SHORT", stat[STAT_SHORT], case_info[0][INFO_SHORT] + case_info[1][INFO_SHORT]);
+    check_equal("STAT_LONG", stat[STAT_LONG], case_info[0][INFO_LONG] + case_info[1][INFO_LONG]);
+    check_equal("STAT_LATE", stat[STAT_LATE], 0);
+    check_equal("STAT_DROPPED", stat[STAT_DROPPED], 0);
+    check_equal("STAT_UNDERRUN", stat[STAT_UNDERRUN],
+                unjoined * case_info[0][INFO_WIDTH] / 32 * case_info[0][INFO_HEIGHT]);
+    wait_credits_settled(32);
   endtask
 
   // credits after reset, words without credit, one credit per word
   task automatic test_credits();
     timing_t timing;
     int      dropped_expected;
+    real     fill_limit;
     load_case(0, "frames");
     if (error_count > 0) return;
     timing = case_timing(0, 0);
@@ -1430,15 +1513,22 @@ module rift_tcon_tb;
     check_equal("credits held after reset with no word sent", host_credits, 32);
     check_equal("credit pulses after reset with no word sent", credits_seen, 32);
 
-    // fill the FIFO while the decoder waits for the panel
+    // Fill the FIFO and the stream buffer while the decoder waits for the
+    // panel. Beyond the 2730 words of the buffer, its stage and queue and the
+    // unpacker can hold a few more, so the chip takes 2762 to 2795 words.
     stage = "credits with the panel in reset";
     program_timing(timing);
     commit(1'b0);
-    stream_start(0, 0, case_markers[0]);
-    wait (host_credits == 0);
-    repeat (400) @(posedge hl_clk);
+    stream_start(0, 0, case_markers[0], 3);
+    fill_limit = $realtime + 100000.0;
+    while (!(host_credits == 0 && cycles_since_credit >= 300) && $realtime < fill_limit) begin
+      @(posedge hl_clk);
+    end
     check_equal("credits held with the decoder waiting", host_credits, 0);
     if (cycles_since_credit < 300) fail("credits keep coming while the FIFO cannot drain");
+    $display("%0.3f ns: %0d words taken with the decoder waiting", $realtime, words_sent);
+    check_range("words taken with the decoder waiting", words_sent, FIFO_WORDS + BUFFER_WORDS,
+                FIFO_WORDS + BUFFER_BITS / 12 + UNPACKER_WORDS);
 
     // words without a credit are dropped and counted
     stage = "words without credit";
@@ -1455,7 +1545,7 @@ module rift_tcon_tb;
     wait_mapped_done();
     wait_credits_settled(32);
     snapshot();
-    check_equal("STAT_FRAMES", stat[STAT_FRAMES], case_info[0][INFO_DONE]);
+    check_equal("STAT_FRAMES", stat[STAT_FRAMES], 3 * case_info[0][INFO_DONE]);
     check_equal("STAT_ERRORS", stat[STAT_ERRORS], 0);
     check_equal("STAT_DROPPED", stat[STAT_DROPPED], dropped_expected);
 
@@ -1721,7 +1811,7 @@ module rift_tcon_tb;
   endtask
 
   // soft reset from mid-traffic, then the stream again
-  task automatic soft_reset_and_resume(input int bits, input int slot);
+  task automatic soft_reset_and_resume(input int bits, input int slot, input int passes);
     host_stop();
     ctrl_write(bits);
     ctrl_write(0);
@@ -1729,24 +1819,23 @@ module rift_tcon_tb;
       wait (!host_junk);
       junk_since_chip_reset = junk_sent;
     end
-    if (safe_now(3000.0)) begin
-      stream_start(slot, 0, case_markers[slot]);
-    end else begin
-      wait_safe(3000.0);
-      stream_start(slot, 0, case_markers[slot]);
-    end
+    if (!safe_now(3000.0)) wait_safe(3000.0);
+    stream_start(slot, 0, case_markers[slot], passes);
   endtask
 
+  // The case is sent four times over, so that FIFO and stream buffer fill up
+  // while the decoder follows the panel.
   task automatic test_reset_link_or_decoder(input int bits, input string name);
     timing_t timing;
     int      frames_done;
     int      line;
+    int      frame;
     load_case(0, "frames");
     if (error_count > 0) return;
     if (case_markers[0] < 3) fail("case frames needs three frames");
     timing = case_timing(0, 200);
     power_up();
-    start_case(0, timing, 1'b0);
+    start_case(0, timing, 1'b0, 4);
     frames_done = 0;
 
     // mid-frame, released inside the same frame
@@ -1755,18 +1844,24 @@ module rift_tcon_tb;
     wait_panel_line(map_first + 1, line);
     repeat ($urandom % line_pairs(timing_now)) @(posedge pix_clk);
     frames_done += 1;
-    soft_reset_and_resume(bits, 0);
+    soft_reset_and_resume(bits, 0, 4);
 
-    // FIFO full, no credit held, panel in vertical blanking
+    // FIFO and buffer full, no credit held, panel in vertical blanking
     stage = {name, " in vertical blanking"};
-    wait_panel_line(map_first + 1, int'(timing_now.v_active));
-    repeat (line_pairs(timing_now)) @(posedge pix_clk);
+    frame = map_first;
+    do begin
+      frame++;
+      wait_panel_line(frame, int'(timing_now.v_active));
+      repeat (line_pairs(timing_now)) @(posedge pix_clk);
+    end while ((host_credits != 0 || cycles_since_credit < 50) && frame < map_first + 4);
     if (host_credits != 0 || cycles_since_credit < 50 || stream_pos >= stream_end) begin
       fail($sformatf("not the case under test: %0d credits held, %0d cycles since a credit, %0d words left",
                      host_credits, cycles_since_credit, stream_end - stream_pos));
     end
-    frames_done += 1;
-    soft_reset_and_resume(bits, 0);
+    $display("%0.3f ns: %0d words sent, %0d frames shown before the reset", $realtime,
+             words_sent, frame - map_first);
+    frames_done += frame - map_first;
+    soft_reset_and_resume(bits, 0, 1);
 
     // the third stream runs to its end
     stage = {name, " final stream"};
@@ -1853,14 +1948,29 @@ module rift_tcon_tb;
     wait_credits_settled(32);
   endtask
 
-  // minimum chip reset in mid-frame, in blanking and over soft resets
+  // minimum chip reset in mid-frame, in blanking and over soft resets, with
+  // the sync levels in reset from power-up on
   task automatic test_reset_chip();
     timing_t timing;
     load_case(0, "frames");
     if (error_count > 0) return;
     timing = case_timing(0, 200);
+
+    // power-up, until PIX_RST clears
+    stage = "sync levels from power-up";
+    edges_clear();
+    edge_recording = 1'b1;
     power_up();
-    start_case(0, timing, 1'b0);
+    program_timing(timing);
+    commit(1'b0);
+    stream_start(0, 0, case_markers[0]);
+    edge_recording = 1'b0;
+
+    // In a two-state simulator the reset synchronizers start at 0 with no
+    // falling edge, so the clears behind them act only at the first pix_clk
+    // edge. The check therefore starts at the second edge.
+    check_idle_edges("power-up", 0.0, 2, 1'b0, 1'b1, 1000);
+    ctrl_write(0);
 
     stage = "rst_n in mid-frame";
     wait_panel_line(map_first + 1, 1 + $urandom % (int'(timing_now.v_active) - 1));
@@ -1897,37 +2007,57 @@ module rift_tcon_tb;
     check_equal("STAT_UNDERRUN", stat[STAT_UNDERRUN], 0);
     check_range("STAT_DROPPED, words around the release", stat[STAT_DROPPED], 1, junk_since_chip_reset);
     wait_credits_settled(32);
+
+    sync_levels_in_reset(timing);
   endtask
 
-  // minimum resets, alone and together, at random points
+  // Minimum resets, alone and together, at random points, in two sequences
+  // of six from seeds SEED and SEED + 1. The twelve kinds are every kind and
+  // three more, shuffled.
   task automatic test_reset_random();
+    int kinds [$];
+    int pick;
+    int kind;
+    load_case(0, "frames");
+    if (error_count > 0) return;
+    for (int k = 0; k < 12; k++) kinds.push_back(k < 9 ? k : $urandom % 9);
+    for (int k = 11; k > 0; k--) begin
+      pick        = $urandom % (k + 1);
+      kind        = kinds[k];
+      kinds[k]    = kinds[pick];
+      kinds[pick] = kind;
+    end
+    reset_random_sequence(0, kinds[0:5]);
+    void'($urandom(seed + 1));
+    reset_random_sequence(1, kinds[6:11]);
+  endtask
+
+  task automatic reset_random_sequence(input int run_index, input int kinds [$]);
     timing_t timing;
-    int      events;
     int      kind;
     int      bits;
     int      delay_pairs;
     int      frames;
-    load_case(0, "frames");
-    if (error_count > 0) return;
     frames = case_markers[0];
     timing = case_timing(0, 200);
     power_up();
     start_case(0, timing, 1'b0);
-    events = 6;
 
-    for (int event_index = 0; event_index < events; event_index++) begin
+    for (int event_index = 0; event_index < kinds.size(); event_index++) begin
       // at least one whole frame after each join, then anywhere
       wait_panel_line(map_first, int'(timing_now.v_active) - 1);
       delay_pairs = $urandom % ((frames - 1) * frame_lines(timing_now) * line_pairs(timing_now) + 1);
       repeat (delay_pairs) @(posedge pix_clk);
       #(($urandom % 12987) / 1000.0);
 
-      kind = $urandom % 9;
-      stage = $sformatf("random reset %0d kind %0d", event_index, kind);
+      kind = kinds[event_index];
+      stage = $sformatf("sequence %0d random reset %0d kind %0d", run_index, event_index, kind);
       $display("%0.3f ns: %s", $realtime, stage);
-      host_stop();
-      if (kind < 7) begin
-        bits = kind + 1;
+      bits = kind + 1;
+      if (bits == CTRL_PIX) begin
+        pixel_reset_alone(frames);
+      end else if (kind < 7) begin
+        host_stop();
         ctrl_write(bits);
         ctrl_write(0);
         if ((bits & (CTRL_LINK | CTRL_DEC)) != 0) begin
@@ -1937,6 +2067,7 @@ module rift_tcon_tb;
         wait_safe(3000.0);
         stream_start(0, 0, frames);
       end else begin
+        host_stop();
         if (kind == 8) begin
           ctrl_write(1 + $urandom % 7);
           #(($urandom % 200000) / 100.0);
@@ -1948,12 +2079,97 @@ module rift_tcon_tb;
       end
     end
 
-    stage = "random resets, last stream";
+    stage = $sformatf("sequence %0d last stream", run_index);
     wait_mapped_done();
     snapshot();
     check_equal("STAT_ERRORS", stat[STAT_ERRORS], 0);
     check_range("STAT_DROPPED, words around the releases", stat[STAT_DROPPED], 0, junk_since_chip_reset);
     wait_credits_settled(32);
+  endtask
+
+  // Position of the panel at AT_NS, in pairs from the start of the frame's
+  // first active line, or -1 in vertical blanking
+  function automatic int active_pair_at(input real at_ns);
+    int pairs;
+    pairs = pairs_to_frame_start() - int'((at_ns - $realtime) / PIX_PERIOD);
+    pairs = ((int'(timing_now.v_active) * line_pairs(timing_now) - pairs) % (frame_lines(timing_now) * line_pairs(timing_now))
+            + frame_lines(timing_now) * line_pairs(timing_now)) % (frame_lines(timing_now) * line_pairs(timing_now));
+    return (pairs < int'(timing_now.v_active) * line_pairs(timing_now)) ? pairs : -1;
+  endfunction
+
+  // The decoder writes its last block row only after the panel has read the
+  // last chunk of line V_ACTIVE - 4, about six pairs before the end of that
+  // line's active pairs. PIX_RST alone is aimed 24 pairs clear of that read
+  // and must land 18 clear, so that whether the decoder ends its frame is
+  // known.
+  function automatic int last_row_read_pair();
+    return (int'(timing_now.v_active) - 4) * line_pairs(timing_now) + int'(timing_now.h_active) / 2 - 6;
+  endfunction
+
+  // PIX_RST alone keeps the words that the chip has taken. The host ends the
+  // frame that it is sending and stops, so the chip holds whole frames up to
+  // LAST_SENT. Unless the decoder has written its last block row before the
+  // reset, it abandons its frame at the release and joins the next frame at
+  // the frame start after. The frames held follow one per panel frame, and
+  // then the stream sent after the release.
+  task automatic pixel_reset_alone(input int frames);
+    int base;
+    int last_sent;
+    int mapped_first;
+    int mapped [$];
+    int panel_frame;
+    int reset_pair;
+    int current;
+    bit finished;
+    int following [$];
+
+    // end the frame being sent
+    base      = case_stream_base[0];
+    last_sent = -1;
+    for (int k = 0; k < case_markers[0]; k++) begin
+      if (base + case_frame_offset[0][k] < stream_pos) last_sent = k;
+    end
+    if (last_sent + 1 < case_markers[0]) stream_end = base + case_frame_offset[0][last_sent + 1];
+
+    // CTRL takes effect 26 rr_clk edges from here
+    forever begin
+      @(posedge rr_clk);
+      #(1.0);
+      reset_pair = active_pair_at($realtime - 1.0 + 26.0 * RR_PERIOD);
+      if (reset_pair < last_row_read_pair() - PIX_RST_CLEAR || reset_pair > last_row_read_pair() + PIX_RST_CLEAR) break;
+    end
+
+    mapped_first = map_first;
+    mapped       = map_frame;
+    ctrl_write(CTRL_PIX);
+    panel_frame = mon_frame;
+    reset_pair  = (mon_line < int'(timing_now.v_active)) ? mon_line * line_pairs(timing_now) + mon_pair : -1;
+    ctrl_write(0);
+
+    if (panel_frame < mapped_first || panel_frame >= mapped_first + mapped.size()) begin
+      fail($sformatf("not the case under test: PIX_RST in panel frame %0d, which shows no stream frame", panel_frame));
+      current = last_sent;
+    end else begin
+      current = mapped[panel_frame - mapped_first];
+    end
+    if (reset_pair >= last_row_read_pair() - (PIX_RST_CLEAR - 6) && reset_pair <= last_row_read_pair() + (PIX_RST_CLEAR - 6)) begin
+      fail($sformatf("not the case under test: PIX_RST %0d pairs from the read that ends the frame",
+                     reset_pair - last_row_read_pair()));
+    end
+    finished = reset_pair > last_row_read_pair();
+    $display("%0.3f ns: PIX_RST at pair %0d of panel frame %0d, stream frame %0d %s, frames up to %0d sent",
+             $realtime, reset_pair, panel_frame, current, finished ? "written" : "abandoned", last_sent);
+
+    // held frames, then the stream again
+    wait_safe(3000.0);
+    if (mon_frame != panel_frame + 1) begin
+      fail($sformatf("not the case under test: panel frame %0d after the release, expected %0d",
+                     mon_frame, panel_frame + 1));
+    end
+    for (int k = current + 1; k <= last_sent; k++) following.push_back(k);
+    for (int k = 0; k < frames; k++) following.push_back(k);
+    host_queue(base, base + case_info[0][INFO_WORDS], 1);
+    map_frame_list(0, (finished && last_sent > current) ? panel_frame + 1 : panel_frame + 2, following);
   endtask
 
   // first pix_clk edge at which hsync and vsync show HS and VS
@@ -1968,33 +2184,22 @@ module rift_tcon_tb;
   // high) both syncs are active at 0 and 1, which are also the idle levels
   // of the reset polarity 0x0001. rst_n must show those levels from its
   // first pix_clk edge, PIX_RST the idle levels of SYNC_POL 2.
-  task automatic test_sync_reset();
-    timing_t timing;
-    real     reset_time;
-    real     target_time;
-    real     effect_time;
-    int      pairs;
-    load_case(0, "frames");
-    if (error_count > 0) return;
-    timing          = case_timing(0, 200);
+  task automatic sync_levels_in_reset(input timing_t timing);
+    real reset_time;
+    real target_time;
+    real effect_time;
+    int  pairs;
     timing.sync_pol = 16'h0002;
 
-    // power-up, until PIX_RST clears
-    stage = "sync levels from power-up";
-    edges_clear();
-    edge_recording = 1'b1;
-    power_up();
-    program_timing(timing);
+    // SYNC_POL 2 from the next frame start
+    stage = "SYNC_POL 2";
+    wait_safe(4.0 * 25.0 * RR_PERIOD);
+    ring_write(REG_SYNC_POL, timing.sync_pol);
+    shadow.sync_pol = timing.sync_pol;
     commit(1'b0);
-    stream_whole_case(0);
-    edge_recording = 1'b0;
-
-    // In a two-state simulator the reset synchronizers start at 0 with no
-    // falling edge, so the clears behind them act only at the first pix_clk
-    // edge. The check therefore starts at the second edge.
-    check_idle_edges("power-up", 0.0, 2, 1'b0, 1'b1, 1000);
-    ctrl_write(0);
-    wait_mapped_done();
+    wait_frame_start();
+    repeat (20) @(posedge pix_clk);
+    wait_commit_done();
 
     // rst_n between two pix_clk edges while both syncs are active
     stage = "rst_n with both syncs active";
@@ -2147,9 +2352,7 @@ module rift_tcon_tb;
     stage = "42 link words after reset";
     program_timing(timing);
     commit(1'b0);
-    stream_pos  = case_stream_base[0];
-    stream_end  = case_stream_base[0] + 42;
-    host_enable = 1'b1;
+    host_queue(case_stream_base[0], case_stream_base[0] + 42, 1);
     ctrl_write(0);
     wait_credits_settled(32);
     check_equal("link words sent since the reset", words_sent - words_before, 42);
@@ -2242,7 +2445,6 @@ module rift_tcon_tb;
     else if (test_name == "reset_pix") test_reset_pixel();
     else if (test_name == "reset_chip") test_reset_chip();
     else if (test_name == "reset_random") test_reset_random();
-    else if (test_name == "sync_reset") test_sync_reset();
     else if (test_name == "test_mode") test_test_mode();
     else fail($sformatf("unknown run %s", test_name));
     finish_run();
@@ -2251,7 +2453,9 @@ module rift_tcon_tb;
   // watchdog
   initial begin
     #(0.002);
-    if (test_name == "workload" || test_name == "reset_random") watchdog_ns = 3.0e6;
+    if (test_name == "workload") watchdog_ns = 3.0e6;
+    else if (test_name == "rate_mix") watchdog_ns = 5.0e6;
+    else if (test_name == "reset_random") watchdog_ns = 6.0e6;
     else watchdog_ns = 2.0e6;
     #(watchdog_ns);
     fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
