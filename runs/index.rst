@@ -31,6 +31,7 @@ eco_trial         ECO         1b086da      +0.275    n/a      +0.052   0        
 one_pass_1_1      sign-off    7288e9f      +0.256    0.000    +0.051   0         0          44,713 / 1.050 mm2 cells
 spare_clock_taps  clock tree  8495885      +0.082    n/a      +0.060   n/a       n/a        2.629 mm2 with SRAMs
 dev_build_1_1     sign-off    d252958      +0.163    0.000    +0.047   0         0          45,239 / 1.053 mm2 cells
+stream_buffer     detail pl.  cae8efe      +0.226    n/a      n/a      n/a       n/a        43,353 / 0.968 mm2 cells
 ================= =========== ============ ========= ======== ======== ========= ========== =======================
 
 The hold figure of eco_attempt was read before rerouting, and that run left
@@ -81,3 +82,9 @@ from the placed stages of one_pass_1_1 (run record "Development build with
 the spare flops off the trees"), with sign-off's figures. Sign-off failed
 there on one clock net's fanout and on the views, and the interface
 shares were met.
+
+The run stream_buffer is the design with the stream buffer SRAM, the
+two-word unpacker input and the soft resets at clock edges, taken through
+``make flow-ci`` (run record "The link rate and the stream buffer"). Its
+WNS is the worst core_clk setup slack at placement with ideal clocks; no
+tree, route or sign-off figure of that design exists yet.
