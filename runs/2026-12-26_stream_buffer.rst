@@ -89,10 +89,24 @@ next block's length is decoded from the fill of the cycle before, so a
 word taken in that cycle made the last block look starved for one cycle.
 A marker now ends a frame only when no word was taken in the cycle before.
 
-5 Not done
+5 Bench
+=======
+
+The bench case ``rate_stuffed`` (40 block rows of 1920 pixels alternating
+38 stuffed prediction blocks with 202 midpoint blocks, 2558 to 2560 words a
+row) runs in the ``rate_mix`` run after ``rate_mix``. On the 1024-word
+buffer of commit f7eb918 it underran from row 4 (``STAT_UNDERRUN`` 4560
+where the one unjoined panel frame gives 480, 29,150 pixels wrong), as the
+rate model predicts. The ``credits`` run requires the chip to take 2762 to
+2795 words with the panel in reset; it took 1078 on f7eb918 and 2794 now.
+On commit 9f10906 sign-off's lock, design, bench (18 of 18 items, 12 runs),
+coverage and mutants checks pass.
+
+6 Not done
 ==========
 
-The new RTL has not been laid out, so no timing, area or power figure of
-it exists beyond placement. The bench runs ``credits``, ``reset_link``,
-``reset_dec`` and ``reset_random`` still assumed a 32-word FIFO when this
-record was written, and the bench had 14 runs where sign-off allows 12.
+The new RTL has been laid out through placement only (run stream_buffer
+in the run table), so no timing, area or power figure of it exists beyond
+placement. ``rate_stuffed`` catches a buffer of about 2100 words or less,
+not one just below the 2168-word threshold, which needs 100 or more rows
+to show.
