@@ -157,10 +157,26 @@ both modes, and the flow through placement with the new SRAM.
 Open: the layout of the changed design and its one-pass `make signoff`
 from a clean checkout, and with it every layout figure, the views, the
 integration notes' measured figures and the release notes; the
-`interface_budgets` item in `signoff/pending`; the bench runs listed
-below.
+`interface_budgets` item in `signoff/pending`. On commit 9f10906
+sign-off's lock, design, bench (18 of 18 items), coverage and mutants
+checks pass.
 
 Noted:
+
+- The bench's stuffed rows catch a stream buffer of about 2100 words or
+  less, not one just below the 2168-word threshold of the rate model,
+  which needs 100 or more block rows to show. In `reset_pix` the check
+  that credits still come with the panel in reset cannot fail, because the
+  whole stream has been sent by then, and in `reset_random` no `PIX_RST`
+  alone cuts a frame in mid-stream with the buffer full.
+- The reset-domain check passes a flop reset straight from `rst_n`
+  without checking that its release is synchronized (18 flops in
+  `clk_rst`), and checks asynchronous resets only; data crossings are left
+  to sign-off's crossing check.
+- The panel shares at a 45% `pix_clk` high time leave derived margins of
+  +0.015 ns at the slow corner and +0.050 ns at the fast corner on release
+  1.0's figures (budget sheets, section 9); no built layout has been timed
+  at 45% yet.
 
 - The interface check fails on two clock insertion shares at the slow
   corner in the build of 7288e9f (credit output 1.656 ns over 1.65 ns,
