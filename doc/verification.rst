@@ -318,3 +318,23 @@ slot progress, commit and snapshot synchronizers carry values that the
 reset clears on both sides. The probe was seen to fail with the runs
 ``workload``, ``reset_chip`` and a ``test_mode`` that had no reset with
 stopped clocks, since the write pointer synchronizers then survive.
+
+5 Checks outside the bench
+==========================
+
+The reset-domain check (``make reset-domains``, ``tests/reset_domains/``, in
+``make ci``) elaborates the RTL with Yosys, flattens it, ties ``test_mode``
+to 0 and follows the asynchronous reset of every flop back through buffers,
+inverters and the test-mode muxes. The reset must come from ``rst_n`` or
+from a flop of the reset flop's own clock. On the RTL before the soft
+resets were synchronized it failed on 8 flops, and on commit 9f10906 it
+passes with 1394 flops checked. It was also seen to fail on an empty
+netlist, a missing module and a reset taken from a flop of another clock.
+It does not check that a flop reset straight from ``rst_n`` is released
+through a synchronizer.
+
+The rate model (``make rate-model``, ``model/rate_model.py``, outside CI)
+plays the rate patterns of the design specification, section 3.5, through
+a cycle model of the link, credits, FIFO, stream buffer, unpacker and slot
+hand-off, and fails on any underrun. It fails at a buffer of 1024 or 2000
+words (``RATE_BUFFER``) and passes at the design's 2730.
