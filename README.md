@@ -211,7 +211,9 @@ Noted:
   of release 1.0's GDS at 206.4 and 200.2 (none on a pad net); it was not
   run on release 1.1's GDS.
 - The synchronizer reset probe (`make sync-probe`) takes the reset off each
-  synchronizer's second flop in turn: the bench catches 8 of 68. The other
+  synchronizer's second flop in turn: on commit f0ea62d the bench caught 8
+  of 68. It has not been run on the changed RTL, which has more
+  synchronizers. The other
   60 survive every run and are not shown to be equivalent (rift-tcon
   verification plan, section 4).
 - The route stage's incremental global route overflowed one Metal3 track
