@@ -32,6 +32,7 @@ one_pass_1_1      sign-off    7288e9f      +0.256    0.000    +0.051   0        
 spare_clock_taps  clock tree  8495885      +0.082    n/a      +0.060   n/a       n/a        2.629 mm2 with SRAMs
 dev_build_1_1     sign-off    d252958      +0.163    0.000    +0.047   0         0          45,239 / 1.053 mm2 cells
 stream_buffer     detail pl.  cae8efe      +0.226    n/a      n/a      n/a       n/a        43,353 / 0.968 mm2 cells
+dev_build_stream  ECO         cae8efe      +0.224    n/a      +0.055   n/a       0 (router) 33,143 after synthesis
 ================= =========== ============ ========= ======== ======== ========= ========== =======================
 
 The hold figure of eco_attempt was read before rerouting, and that run left
@@ -88,3 +89,8 @@ two-word unpacker input and the soft resets at clock edges, taken through
 ``make flow-ci`` (run record "The link rate and the stream buffer"). Its
 WNS is the worst core_clk setup slack at placement with ideal clocks; no
 tree, route or sign-off figure of that design exists yet.
+
+The run dev_build_stream took that design from a clean clone of cae8efe
+through every flow stage (run record "First layout with the stream
+buffer"). Its figures are the flow's own after the ECO stage, setup at the
+slow corner and hold at the fast corner; its DRC count is the router's.
