@@ -126,10 +126,13 @@ layout and stays buildable from its commit (rift-tcon release notes,
 section 2.6).
 
 Since that build the design has changed in the RTL, the constraints and
-the flow, and the changed design has been laid out through placement only
-(`make flow-ci`: 43,353 cells placed with 2,669 spares in 157 clusters,
-utilization 56.0% of the frozen outline, floorplan and scan check pass,
-early sign-off passes):
+the flow. `make flow-ci` on the changed design places 43,353 cells with
+2,669 spares in 157 clusters at 56.0% utilization of the frozen outline,
+and its floorplan, scan and early sign-off checks pass. A development build
+of commit cae8efe went through every flow stage to the ECO stage with setup
++0.224 ns at the slow corner, hold +0.055 ns at the fast corner and no
+router violation, by the flow's own figures (run record "First layout with
+the stream buffer"); it has no sign-off figure. The changes:
 
 - A 2730-word stream buffer in one 512 x 64 SRAM between the host FIFO and
   the unpacker, and an unpacker that takes two words a cycle, so that a
