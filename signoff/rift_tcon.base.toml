@@ -99,7 +99,12 @@ reason = "the board load of 10 pF lies above the pad's 2.1 pF Liberty limit and 
 scheme = "reset"
 from   = ["rst_n", "u_core.ctrl_link_rst_reg", "u_core.ctrl_dec_rst_reg", "u_core.ctrl_pix_rst_reg"]
 modes  = ["func"]
-reason = "rst_n and the soft reset bits of CTRL assert asynchronously and are released in each domain by its own two-flop synchronizer (design specification, section 2.2)"
+reason = "rst_n asserts asynchronously and is released in each domain by its own two-flop synchronizer, and the soft reset bits of CTRL enter each domain through a two-flop synchronizer of its own (design specification, section 2.2)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_clk_rst.core_stream_release_n_reg"]
+reason = "the link reset follows the core stream reset through the link domain's synchronizer, so the FIFO read side is in reset before its write pointer clears (design specification, section 2.2)"
 
 # host FIFO
 [[crossing]]
