@@ -41,9 +41,29 @@ buffer. The stream buffer's SRAM address inputs are among the tightest hold
 paths (+0.132 ns at the slow corner after post-route). No repair changed a
 spare cell: each repair stage reported its 2669 spare cells held.
 
-3 Not done
+3 Sign-off, first items
+=======================
+
+The sign-off run of this build was still running when this record was
+written. Of the items it had reported, size, structure, placement, antenna,
+equiv, electrical, parasitics, slack (42 of 42) and corners passed. The
+design, mutants and coverage items failed or stopped on that commit's
+bench (14 runs, and ``credits`` waiting for a 32-word FIFO), which commit
+9f10906 mends, and rebuilt failed because the views in ``views/`` are of
+the 7288e9f build.
+
+The crossing check failed on two items. The link reset now follows the
+core stream reset through a synchronizer in the link domain, a crossing
+that the sign-off configuration did not list; commit f8ccc7b's entry
+makes that item pass on this build (17 of 18 items). The other item is
+real and open: spare flops such as ``spare_09_02_flop`` take ``rst_n``
+itself as their reset, because the spare stage gives each spare flop the
+reset of its nearest flop, and the new reset synchronizer flops in
+``clk_rst`` are reset by ``rst_n`` directly. The spare stage must take the
+reset of the nearest flop whose reset comes from a synchronizer.
+
+4 Not done
 ==========
 
-The GDS, the views and the sign-off run of this build were still running
-when this record was written. No sign-off, interface, power or IR figure of
-the design with the stream buffer exists yet.
+The views, the interface, power and IR checks and the rest of the sign-off
+run of this build were not read.
