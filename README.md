@@ -166,6 +166,12 @@ checks pass.
 
 Noted:
 
+- In the development build of cae8efe, sign-off's crossing check finds
+  spare flops (such as `spare_09_02_flop`) whose reset is `rst_n` itself:
+  the spare stage gives each spare flop the reset of its nearest flop, and
+  the new synchronizer flops in `clk_rst` are reset by `rst_n` directly.
+  The spare stage must take a synchronized reset instead; this is open (run
+  record "First layout with the stream buffer").
 - The bench's stuffed rows catch a stream buffer of about 2100 words or
   less, not one just below the 2168-word threshold of the rate model,
   which needs 100 or more block rows to show. In `reset_pix` the check
