@@ -132,14 +132,32 @@ proc clock_root {flop} {
     return ""
 }
 
+# The first cell ahead of a reset net that is not a buffer: a spare flop copies
+# no reset that is tied, and none that comes from the rst_n pad with no
+# synchronizer in between (the first stages of the reset synchronizers).
+proc reset_source {net} {
+    while {$net ne "NULL"} {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match sg13g2_buf_* $master]} {
+            return $master
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
 set domain_flops [dict create]
 set tile_domains [dict create]
 foreach flop $flops {
     set root [clock_root $flop]
     set reset [[$flop findITerm RESET_B] getNet]
     if {$root eq "" || $reset eq "NULL"} continue
-    set reset_driver [driver_iterm $reset]
-    if {$reset_driver ne "NULL" && [[[$reset_driver getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} continue
+    set source [reset_source $reset]
+    if {$source in {sg13g2_tiehi sg13g2_tielo} || [string match sg13g2_IOPad* $source]} continue
     lassign [$flop getLocation] x y
     dict lappend domain_flops $root [list $x $y $reset]
     set tile "[expr {($x - [$core xMin]) / $pitch}] [expr {($y - [$core yMin]) / $pitch}]"
