@@ -7,10 +7,12 @@
 # run with sign-off's RC factors (commit 5692f63) that left fast-corner hold
 # at -0.023 ns at an SRAM byte-mask pin, and four SRAM address pins over
 # their slew limit. This stage extracts the routed database again, buffers
-# slow SRAM inputs, repairs hold (and setup, if any path misses) with a
+# slow SRAM inputs, clocks far lockup latches from their launching flop's
+# net (see below), repairs hold (and setup, if any path misses) with a
 # margin, and routes only the nets that it changed. Its rounds stop when
-# every scene meets setup and hold on the extracted routes and no SRAM input
-# is over 90% of its slew limit, or after three.
+# every scene meets setup and hold on the extracted routes, no SRAM input
+# is over 90% of its slew limit and no lockup latch is left to move, or
+# after three.
 
 source $::env(FLOW_SRC)/common.tcl
 
@@ -146,10 +148,87 @@ proc hold_delay_cells {round} {
     return $done
 }
 
+# Lockup latches. The scan stage connects a lockup latch to the root net of
+# its launching flop's tree, beside that flop. Where the launching flop is a
+# spare flop, which the clock stage leaves off the trees and then hangs on
+# a buffer of its own, the latch is a lone sink of the tree builder, and it
+# is clocked from a net of the upper tree: in the development build of
+# commit cae8efe, scan_lockup_0's clock came over 990 um from a trunk buffer
+# with a slew of 260 ps at the typical corner, against the clock slew limit
+# of 150 ps. A lockup latch whose clock net's driver is farther than
+# 150 um takes its launching flop's clock net, found through the buffers
+# ahead of its D input, if that net has room under the fanout limit of 8; its
+# latch then opens with the edge that launches its data.
+proc launching_flop {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate getIoType] eq "OUTPUT"} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        set master [master_of $inst]
+        if {[string match sg13g2_sdfrbp* $master]} {
+            return $inst
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+            return NULL
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+proc driver_distance {net point} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            lassign [location_of $iterm] x y
+            return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        }
+    }
+    return 1e9
+}
+
+proc far_lockups {} {
+    global block
+    set moves {}
+    foreach inst [$block getInsts] {
+        if {![string match scan_lockup_* [$inst getName]] || [master_of $inst] ne "sg13g2_dllrq_1"} continue
+        set gate [$inst findITerm GATE_N]
+        set point [location_of $gate]
+        set distance [driver_distance [$gate getNet] $point]
+        if {$distance <= 150.0} continue
+        set flop [launching_flop [$inst findITerm D]]
+        if {$flop eq "NULL"} {
+            puts [format "eco: %s clocked from %.0f um, no launching flop found" [$inst getName] $distance]
+            continue
+        }
+        set net [[$flop findITerm CLK] getNet]
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        set near [driver_distance $net $point]
+        if {$loads >= 8 || $near >= $distance} {
+            puts [format "eco: %s clocked from %.0f um, %s's clock net has %d loads at %.0f um: left" \
+                [$inst getName] $distance [$flop getName] $loads $near]
+            continue
+        }
+        puts [format "eco: %s clocked from %.0f um takes %s's clock net %s (%d loads, %.0f um)" \
+            [$inst getName] $distance [$flop getName] [$net getName] $loads $near]
+        lappend moves [list $gate $net]
+    }
+    return $moves
+}
+
+set lockup_moves [far_lockups]
+
 set round 0
 set sram_buffers 0
 set hold_delay_count 0
-while {($setup < 0 || $hold < 0 || [dict size $slow_srams]) && $round < 3} {
+while {($setup < 0 || $hold < 0 || [dict size $slow_srams] || [llength $lockup_moves]) && $round < 3} {
     incr round
     set before_insts [dict create]
     foreach inst [$block getInsts] {
@@ -160,6 +239,13 @@ while {($setup < 0 || $hold < 0 || [dict size $slow_srams]) && $round < 3} {
         if {[$net isSpecial]} continue
         dict set before_nets [$net getName] [net_pins $net]
     }
+
+    foreach move $lockup_moves {
+        lassign $move gate net
+        $gate disconnect
+        $gate connect $net
+    }
+    set lockup_moves {}
 
     # Fill cells go while cells move, and come back after. Removing them
     # leaves the estimator inconsistent (EST-0104), so the placement estimate
