@@ -585,7 +585,9 @@ STAT_BUSY`` gives 240 Mpixel/s when no bubble occurs inside the decoder.
 ======
 
 There are two scan chains, on ``scan_in[1:0]`` and ``scan_out[1:0]``, balanced
-within 10%. A lockup latch stands wherever a chain changes clock tree. In the
+within 10%. A lockup latch stands wherever a chain changes clock tree,
+clocked from the net of the flop that launches its data where that flop's
+tree would otherwise reach it from afar (the ECO stage, ``flow/eco.tcl``). In the
 RTL each ``scan_out`` bit is ``test_mode`` and its ``scan_in`` bit, a chain of
 no flops, and the flow splices the chain in between. ``scan_out`` is therefore
 0 whenever ``test_mode`` is 0. Every flop is scanned, the spare flops
@@ -714,7 +716,10 @@ Every gate input and the flop's D input are tied low through the cluster's
 own tie cells, so that a metal change can free them, and every output is
 left open. The spare flop belongs to the clock domain that holds most
 flops of its tile, ahead of every clock gate, and takes the reset of the
-nearest flop of that domain. It is left off that domain's tree while the
+nearest flop of that domain whose reset is neither tied nor taken from the
+``rst_n`` pad with no synchronizer between (the first stages of the reset
+synchronizers in ``clk_rst``), so that no spare flop forms a synchronizer
+stage of its own. It is left off that domain's tree while the
 tree builder runs, so that spare flops in tiles that the domain's registers
 leave empty do not make the tree reach further and later; once the tree is
 built, each spare flop hangs on it through a clock buffer of its own, at a

@@ -10,9 +10,9 @@
 # slow SRAM inputs, clocks far lockup latches from their launching flop's
 # net (see below), repairs hold (and setup, if any path misses) with a
 # margin, and routes only the nets that it changed. Its rounds stop when
-# every scene meets setup and hold on the extracted routes, no SRAM input
-# is over 90% of its slew limit and no lockup latch is left to move, or
-# after three.
+# every scene meets setup, and hold by 0.02 ns, on the extracted routes, no
+# SRAM input is over 90% of its slew limit and no lockup latch is left to
+# move, or after three.
 
 source $::env(FLOW_SRC)/common.tcl
 
@@ -228,7 +228,13 @@ set lockup_moves [far_lockups]
 set round 0
 set sram_buffers 0
 set hold_delay_count 0
-while {($setup < 0 || $hold < 0 || [dict size $slow_srams] || [llength $lockup_moves]) && $round < 3} {
+# A round ends above a hold floor of 0.02 ns, the margin under which
+# hold_delay_cells acts. In a trial on the development build of cae8efe,
+# moving scan_lockup_0 rerouted a core_clk trunk net, and the worst hold at
+# the fast corner came out at +0.004 ns (a stream buffer SRAM address pin)
+# after the round's repair, against +0.055 ns without the move.
+set hold_floor 0.02
+while {($setup < 0 || $hold < $hold_floor || [dict size $slow_srams] || [llength $lockup_moves]) && $round < 3} {
     incr round
     set before_insts [dict create]
     foreach inst [$block getInsts] {
