@@ -74,7 +74,11 @@ domain's two-flop synchronizer. The register ring's ``CTRL`` register holds
 three soft resets. A soft reset bit enters every domain that it clears
 through a two-flop synchronizer of that domain, so the reset asserts and
 releases at that domain's clock edges and never clears a flop between them.
-Counted from the rr_clk edge that samples the last data bit of the ``CTRL``
+In the core domain the stream and decoder resets are registered once more
+from the synchronized bits, so that both resets of ``DEC_RST`` change at
+the same core_clk edge; those two flops are reset by the core domain's
+synchronized chip reset, and ``rst_n`` itself reaches only the two flops of
+each synchronizer. Counted from the rr_clk edge that samples the last data bit of the ``CTRL``
 frame, the core reset asserts at the third core_clk edge and the pixel reset
 at the second pix_clk edge, one edge later after a metastable first stage.
 The link reset follows the core reset through a synchronizer of its own and

@@ -110,9 +110,11 @@ module clk_rst (
   );
 
   // Both resets of DEC_RST come from the one synchronized bit, so they
-  // assert and release at the same core_clk edge.
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // assert and release at the same core_clk edge. The two flops are reset by
+  // the core domain's synchronized chip reset, so that rst_n itself reaches
+  // only the first and second flops of synchronizers.
+  always_ff @(posedge core_clk or negedge rst_core_chip_n) begin
+    if (!rst_core_chip_n) begin
       core_stream_release_n <= 1'b0;
       core_dec_release_n    <= 1'b0;
     end else begin
