@@ -18,18 +18,22 @@ create_clock -name hl_clk -period 10.0000 [get_ports {hl_clk}]
 set_clock_uncertainty -setup 0.3000 hl_clk
 set_clock_uncertainty -hold 0.0500 hl_clk
 set_propagated_clock [get_clocks {hl_clk}]
-create_clock -name pix_clk -period 12.9870 [get_ports {pix_clk}]
-set_clock_uncertainty -setup 0.3900 pix_clk
-set_clock_uncertainty -hold 0.0500 pix_clk
-set_propagated_clock [get_clocks {pix_clk}]
 create_clock -name rr_clk -period 100.0000 [get_ports {rr_clk}]
 set_clock_uncertainty -setup 3.0000 rr_clk
 set_clock_uncertainty -hold 0.0500 rr_clk
 set_propagated_clock [get_clocks {rr_clk}]
+create_clock -name pix_clk -period 12.9870 -waveform {0.0000 5.8440} [get_ports {pix_clk}]
+set_clock_uncertainty -setup 0.3900 pix_clk
+set_clock_uncertainty -hold 0.0500 pix_clk
+set_propagated_clock [get_clocks {pix_clk}]
 create_generated_clock -name pnl_clk -source [get_ports {pix_clk}] -divide_by 1 -invert [get_ports {pnl_clk}]
 set_clock_uncertainty -setup 0.3900 pnl_clk
 set_clock_uncertainty -hold 0.0500 pnl_clk
 set_propagated_clock [get_clocks {pnl_clk}]
+set_clock_uncertainty -rise_from [get_clocks {pix_clk}] -fall_to [get_clocks {pix_clk}]  -hold 1.3490
+set_clock_uncertainty -fall_from [get_clocks {pix_clk}] -fall_to [get_clocks {pix_clk}]  -hold 1.3490
+set_clock_uncertainty -rise_from [get_clocks {pix_clk}] -rise_to [get_clocks {pnl_clk}]  -hold 1.3490
+set_clock_uncertainty -fall_from [get_clocks {pix_clk}] -rise_to [get_clocks {pnl_clk}]  -hold 1.3490
 set_input_delay 1.0000 -clock [get_clocks {hl_clk}] -min -add_delay [get_ports {hl_data[0]}]
 set_input_delay 4.5000 -clock [get_clocks {hl_clk}] -max -add_delay [get_ports {hl_data[0]}]
 set_input_delay 1.0000 -clock [get_clocks {hl_clk}] -min -add_delay [get_ports {hl_data[10]}]
@@ -169,28 +173,19 @@ set_max_delay -ignore_clock_latency\
     -to [get_clocks {hl_clk}] 8.0000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {core_clk}]\
-    -to [get_clocks {pix_clk}] 8.0000
+    -to [get_clocks {rr_clk}] 8.0000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {core_clk}]\
-    -to [get_clocks {rr_clk}] 8.0000
-set_max_delay -ignore_clock_latency\
-    -from [get_clocks {hl_clk}]\
-    -to [get_clocks {core_clk}] 8.0000
-set_max_delay -ignore_clock_latency\
-    -from [get_clocks {hl_clk}]\
     -to [get_clocks {pix_clk}] 8.0000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {hl_clk}]\
-    -to [get_clocks {rr_clk}] 8.0000
-set_max_delay -ignore_clock_latency\
-    -from [get_clocks {pix_clk}]\
     -to [get_clocks {core_clk}] 8.0000
 set_max_delay -ignore_clock_latency\
-    -from [get_clocks {pix_clk}]\
-    -to [get_clocks {hl_clk}] 8.0000
-set_max_delay -ignore_clock_latency\
-    -from [get_clocks {pix_clk}]\
+    -from [get_clocks {hl_clk}]\
     -to [get_clocks {rr_clk}] 8.0000
+set_max_delay -ignore_clock_latency\
+    -from [get_clocks {hl_clk}]\
+    -to [get_clocks {pix_clk}] 8.0000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {rr_clk}]\
     -to [get_clocks {core_clk}] 8.0000
@@ -200,6 +195,15 @@ set_max_delay -ignore_clock_latency\
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {rr_clk}]\
     -to [get_clocks {pix_clk}] 8.0000
+set_max_delay -ignore_clock_latency\
+    -from [get_clocks {pix_clk}]\
+    -to [get_clocks {core_clk}] 8.0000
+set_max_delay -ignore_clock_latency\
+    -from [get_clocks {pix_clk}]\
+    -to [get_clocks {hl_clk}] 8.0000
+set_max_delay -ignore_clock_latency\
+    -from [get_clocks {pix_clk}]\
+    -to [get_clocks {rr_clk}] 8.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {rst_n}]\
            [get_ports {scan_in[0]}]\
@@ -215,15 +219,15 @@ set_false_path -hold\
            [get_clocks {pix_clk}]\
            [get_clocks {rr_clk}]]
 set_false_path -hold\
-    -from [get_clocks {pix_clk}]\
-    -to [list [get_clocks {core_clk}]\
-           [get_clocks {hl_clk}]\
-           [get_clocks {rr_clk}]]
-set_false_path -hold\
     -from [get_clocks {rr_clk}]\
     -to [list [get_clocks {core_clk}]\
            [get_clocks {hl_clk}]\
            [get_clocks {pix_clk}]]
+set_false_path -hold\
+    -from [get_clocks {pix_clk}]\
+    -to [list [get_clocks {core_clk}]\
+           [get_clocks {hl_clk}]\
+           [get_clocks {rr_clk}]]
 set_false_path -hold\
     -from [list [get_ports {rst_n}]\
            [get_ports {scan_in[0]}]\
