@@ -461,6 +461,21 @@ The panel slack in the tables is release 1.0's measured slack less
 re-run. The panel now binds at the slow corner (+0.015 ns), ahead of the
 credit output (+0.053 ns).
 
+The first layout of the design with the stream buffer (build of commit
+e7ab498, run record "One-pass build of the design with the stream
+buffer"), timed at the 45% high time, has positive slack at every
+interface but misses shares. At the slow corner in mode ``func`` the credit
+output's insertion is 1.667 ns against 1.65 ns (slack +0.252 ns, margin
++0.035 ns); the panel's parts are within their shares (insertion 2.736,
+flop 0.384, route 0.175, pad 4.479 ns) with slack +0.310 ns, but its margin
+with every share used is -0.136 ns, and -0.010 ns at the fast corner, so
+the derived margins above do not hold on this build; and the ring input's
+hold insertion is 2.410 ns against 2.05 ns (1.008 against 0.90 ns at the
+fast corner), with its route 0.417 ns under the 0.50 ns floor (0.171 under
+0.20 ns), at hold slack +0.393 ns (+1.272 ns). Mode ``shift`` meets every
+share. The tables below stay those of release 1.0 and the derived panel
+figures, since no signed-off build has replaced them.
+
 The following table gives the shares and measured figures at the slow
 corner, in ns, from the release 1.0 run.
 

@@ -332,3 +332,45 @@ threads, with the command that built it::
 Its GDS then has the content sum above. Its bytes differ from build to
 build, because the GDS stage of that commit writes dates and the fill in
 thread order.
+
+3 Changes after release 1.1, not released
+=========================================
+
+No release contains these changes yet. The build of commit e7ab498 (run
+record "One-pass build of the design with the stream buffer") is their
+first layout, and sign-off failed there on the crossing check, whose cause
+commit 5922883 mends in the RTL; that RTL has not been laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Change
+     - Effect
+   * - Stream buffer and two-word unpacker (``rtl/stream_buf.sv``,
+       ``rtl/unpacker.sv``)
+     - A 2730-word buffer in one RM_IHPSG13_1P_512x64 SRAM (the 13th SRAM,
+       at the top of the west column) between the host FIFO and the
+       unpacker, which takes two words a cycle, so that every stream within
+       the rate bound plays (design specification, sections 3.5 and 5.3).
+   * - Soft resets (``rtl/clk_rst.sv``)
+     - Each CTRL soft reset bit enters each domain through a two-flop
+       synchronizer; the link reset follows the core stream reset; the
+       release flops of the core stream and decoder resets are reset by the
+       core's synchronized chip reset (commit 5922883). The host clears its
+       credits at the first rr_clk edge after a soft reset frame
+       (interface specification).
+   * - Panel syncs in reset (``rtl/timing_gen.sv``)
+     - The syncs take the reset polarity from the first ``pix_clk`` edge in
+       ``rst_n``.
+   * - Panel window at 45% duty (``constraints/clocks.sdc``)
+     - ``pix_clk`` is timed at a 5.844 ns high time and hold at the 55%
+       end; at that duty cycle the panel outputs change within 0.64 ns of
+       the falling edge of ``pnl_clk`` (interface specification, section
+       3.1).
+   * - Spare cells (``flow/spares.tcl``, ``flow/common.tcl``)
+     - Repairs keep the spare flops at their size; no spare flop takes its
+       reset straight from the ``rst_n`` pad.
+   * - ECO stage (``flow/eco.tcl``)
+     - A lockup latch clocked from over 150 um takes its launching flop's
+       clock net, and the stage's rounds go on while hold is under 0.02 ns.

@@ -309,8 +309,12 @@ against each (seed 1), and fails if a run fails on the RTL as written or if
 one of the FIFO write pointer or read-ready synchronizers survives. Its run
 on commit f0ea62d caught 8 of 68: the
 six write pointer bits and the read side's ready level by ``test_mode``, and the
-reset block's link synchronizer by ``reset_random`` (seed 2). The other 60
-survive every run, and are listed here as a weakness of the bench. No run
+reset block's link synchronizer by ``reset_random`` (seed 2). Its run on
+commit e7ab498, with the soft reset synchronizers of ``clk_rst`` and the
+12 bench runs of the stream buffer, caught 9 of 68: the same seven in the
+FIFO by ``test_mode``, and the two pixel reset synchronizers by
+``reset_chip``; neither link domain synchronizer of the reset block is caught. The other
+59 survive every run, and are listed here as a weakness of the bench. No run
 or proof shows whether they are equivalent. From reading the RTL, not from
 a run: the link side's copy of the FIFO read pointer is read only once the
 read side's ready level has risen, two cycles after the release, and the

@@ -33,6 +33,7 @@ spare_clock_taps  clock tree  8495885      +0.082    n/a      +0.060   n/a      
 dev_build_1_1     sign-off    d252958      +0.163    0.000    +0.047   0         0          45,239 / 1.053 mm2 cells
 stream_buffer     detail pl.  cae8efe      +0.226    n/a      n/a      n/a       n/a        43,353 / 0.968 mm2 cells
 dev_build_stream  ECO         cae8efe      +0.224    n/a      +0.055   n/a       0 (router) 33,143 after synthesis
+layout_stream     sign-off    e7ab498      +0.252    0.000    +0.066   0         0          50,155 / 1.129 mm2 cells
 ================= =========== ============ ========= ======== ======== ========= ========== =======================
 
 The hold figure of eco_attempt was read before rerouting, and that run left
@@ -94,3 +95,9 @@ The run dev_build_stream took that design from a clean clone of cae8efe
 through every flow stage (run record "First layout with the stream
 buffer"). Its figures are the flow's own after the ECO stage, setup at the
 slow corner and hold at the fast corner; its DRC count is the router's.
+
+The run layout_stream is ``make signoff`` from a clean clone, moved from
+3692d2e to e7ab498 before its ECO stage (run record "One-pass build of the
+design with the stream buffer"), with sign-off's figures: setup at the slow
+corner (the credit output), hold at the fast corner. Sign-off failed on the
+crossing check (an RTL fault, mended in 5922883) and on the views.
