@@ -48,7 +48,7 @@ those of the build of e7ab498.
 | Line / branch coverage | at least 90% each | 98.2% / 98.6% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 100% (30 of 30), 95% in control (19 of 20) | sign-off mutants |
 | Cells | planned 31,000, limit 62,000 | 33,114 after synthesis, 50,155 placed (2,669 of them spares) | sign-off size, placement |
-| core_clk setup, slow corner | met | +0.252 ns (the credit output; +0.287 ns inside the core by the flow) | sign-off slack |
+| Setup, slow corner | met | +0.252 ns (the credit output on hl_clk); the worst core_clk path +0.287 ns in the flow's ECO stage | sign-off slack; ECO stage |
 | Setup, typical and fast, and shift | met | +0.288, +0.225 ns (panel outputs at 45% `pix_clk` high time); shift +8.959 ns or more | sign-off slack |
 | Hold, every corner | met | +0.066 ns at the fast corner (func and shift) | sign-off slack |
 | Electrical | Liberty and SDC limits | 19 of 19 items pass | sign-off electrical |
