@@ -173,6 +173,17 @@ input's capture tree (``rr_clk``) is 0.46 ns later than at release 1.0
 (1.946 ns). Mode ``shift`` passed every share. These items stay in
 ``signoff/pending``.
 
+From the clock stage's log, read after the run and not yet acted on: the
+balancing targets were 3.408 ns for ``pix_clk``, 2.289 ns for ``hl_clk``,
+3.152 ns for ``rr_clk`` and 3.833 ns for ``core_clk``. The latest group of
+``hl_clk`` is a single FIFO read-pointer synchronizer stage and that of
+``rr_clk`` the ring output register ``rr_dout_core_reg``, each behind a
+far-sink buffer of its own (``clock_far_27121352``,
+``clock_far_22221303``), so one distant register sets the target to which
+every other group of that clock is delayed (``rr_clk`` registers arrive at
+3.026 to 3.137 ns). Whether that accounts for the credit output's and the
+ring input's insertion was not worked out.
+
 The scan shift simulation (4,446 and 4,445 flops, 3 lockup latches), the
 four-state simulation, the reserved corner, the bond list (95 pads, pins
 22 to 26 open) and the kit's antenna deck (31 rules, no marker) passed.
