@@ -194,4 +194,12 @@ four-state simulation, the reserved corner, the bond list (95 pads, pins
 A clean clone of commit 5922883 (the crossing fix of section 4, with the
 views of commit 7288e9f) was started with ``make signoff`` at 18:34, to be
 read by the next build's record. Its placed database passed sign-off's
-crossing check (section 4).
+crossing check (section 4). At 21:12 its flow had ended (ECO stage: setup
++0.252 ns slow, hold +0.029 ns fast, 2,618 spare cells, ``scan_lockup_0``
+moved from 844 um) and its sign-off run had reported, among others::
+
+   FAIL  rebuilt      2 of 6 items passed, 0 s
+   PASS  crossings    18 of 18 items passed, 110 s
+
+``rebuilt`` fails there because the clone holds older views. The rest of
+that run was not read for this record.

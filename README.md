@@ -168,7 +168,12 @@ Open:
 - The layout of commit 5922883 and its `make signoff` from a clean checkout
   with SIGNOFF PASS, the release run, the release notes and the
   integration notes' figures of that build. A clean clone of 5922883 was
-  started with `make signoff`; its result is not in this commit.
+  started with `make signoff`. At this commit its sign-off was still
+  running: the flow ended with setup +0.252 ns at the slow corner and hold
+  +0.029 ns at the fast corner (ECO stage), and sign-off's crossing check
+  passed 18 of 18 items on its routed database, while `rebuilt` failed,
+  since that clone holds older views. Its other results are not in this
+  commit.
 - `interface_budgets` in `signoff/pending`: the shares of the budget
   sheets (credit output insertion, panel margin at both corners, ring input
   hold insertion and route floor) are missed with positive slack at every
