@@ -70,7 +70,9 @@ selects core_clk, which then runs at 40 ns.
 ----------
 
 ``rst_n`` asserts asynchronously and is released in each domain by that
-domain's two-flop synchronizer. The register ring's ``CTRL`` register holds
+domain's two-flop synchronizer. The link follows the core stream reset, as
+for ``LINK_RST`` below, and leaves ``rst_n`` at most 63.3 ns after it rises.
+The register ring's ``CTRL`` register holds
 three soft resets. A soft reset bit enters every domain that it clears
 through a two-flop synchronizer of that domain, so the reset asserts and
 releases at that domain's clock edges and never clears a flop between them.
@@ -309,7 +311,9 @@ syntax error or invalid marker  STAT_ERRORS    the unpacker discards words up to
 
 A syntax error is mode 11, k above 8, q above 8 in midpoint mode, or a vector
 out of range. Mode 11 is found after its two bits and the other errors once
-the whole header has arrived. The block with the error is written as padding.
+the whole header has arrived. A block's header is checked when its first
+column can issue, so an error in a block that a late or abandoned frame
+never reached is not counted. The block with the error is written as padding.
 When a frame start marker or an invalid marker cuts a block, the columns whose
 bits arrived before the marker are kept (the header goes with column 0) and
 padding starts at the first column that is not complete. An invalid marker
