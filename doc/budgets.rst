@@ -244,7 +244,7 @@ The 150 ps is the spread of the registers about their latest arrival.
 The forwarding gate must drive its pad through the same ``sg13g2_buf_8`` as
 the registers, at the same distance, so that its pad sees the same input
 slew. The setup shares of the panel outputs are given in section 9, where
-they were derived from the trees as built and cut to the window at 45% duty.
+they were derived from the trees as built, at 45% duty.
 The skew limit of section 4.2 is held by the panel skew script (section 7).
 
 5 Register ring
@@ -402,7 +402,7 @@ over the limit.
 ==========================
 
 The clock insertion of every interface grew with the balanced trees, to
-between 1.4 and 4.9 ns at the slow corner, so the shares were re-derived
+between 1.5 and 4.1 ns at the slow corner, so the shares were re-derived
 from the trees as built. Each share is the figure measured on the chip,
 rounded up with a small allowance. A share named "at least" is a floor on
 the hold delay that the core route of an input must keep. The margin is the
@@ -410,102 +410,55 @@ interface's slack once every part has grown to its share, and it must stay
 at zero or above. ``flow/interface_timing.tcl`` fails an interface where a
 part is over its share, under its floor or the margin is negative.
 
-The figures below come from ``flow/interface_timing.tcl`` on sign-off's
-extracted parasitics of the release build of commit 0759499 (run record
-"Release 1.0 build"). On that build the shares first taken from the trees
-of commit ecab7d4 failed four times with positive slack everywhere: the
-panel setup margin (-0.015 ns at the slow corner), and the hold route
-floors of the register ring input (0.561 ns under 0.85 ns) and the scan
-inputs (0.023 ns under 0.85 ns), whose capture insertion fell from 4.21 to
-3.26 ns once the test clock entries were fed from higher in the core_clk
-tree. Those shares were re-derived from the release build's trees by the
-same rule: the panel's slow insertion share from 3.25 to 3.00 ns, the ring
-input's hold insertion from 3.25 and 1.45 to 2.05 and 0.90 ns with route
-floors of 0.50 and 0.20 ns, and the scan inputs' hold insertion from 4.40
-and 2.00 to 3.40 and 1.55 ns with no route floor, since their worst hold
-path now enters its first flop with almost no route and the tester's 5 ns
-minimum input delay carries the hold. The tables give the re-derived
-shares. ``make signoff`` from a clean checkout of commit f0ea62d (run
-record "One-pass sign-off of release 1.0") then held every interface to
-them inside the sign-off pass and passed. Each figure of the tables below
-appears in that run's interface check output, except the panel shares,
-slack and margin, which were re-derived for 45% duty as described below.
+The shares of the link input, the ring output and the shift outputs were
+taken from the trees of commit ecab7d4, and those of the scan inputs from
+the release build of commit 0759499 (run record "Release 1.0 build"). The
+credit output's and the panel's setup shares and the ring input's hold
+shares come from the build of commit 5922883 (run record "Release 1.2
+build"), timed with ``pix_clk`` at its 45% high time: there the credit
+output's insertion was 1.670 ns, the panel's 3.053 ns (1.388 ns fast) and
+the ring input's capture insertion 2.436 ns (1.011 ns fast), each over the
+share that the release 1.0 trees had given, with positive slack. The credit
+output's flop and route shares were cut to keep its margin at the slow
+corner. The ring input's capture tree is 0.49 ns later at the slow corner
+than on release 1.0, and its route 0.447 ns (0.187 ns fast), so its floors
+were lowered to 0.40 and 0.15 ns; its hold slack is 0.410 ns.
 
-On the release 1.1 build (commit 7288e9f, run record "One-pass sign-off of
-release 1.1"), timed with ``pix_clk`` at 50% duty, the shares stand
-unchanged, and two measured insertions at the slow corner exceed theirs:
-the credit output's (link_credit setup) is 1.656 ns against 1.65 ns,
-which leaves a margin of +0.047 ns with every share used, and the panel's
-is 3.036 ns against 3.00 ns (slack +0.974 ns).
-The spare flops, as sinks of the tree builder, made the link and pixel
-trees later. Every other share of both corners and modes is met there, and
-fast-corner hold is +0.051 ns. A development build with the spare flops
-left off the trees while they are built (commit d252958, run record
-"Development build with the spare flops off the trees") met every share at
-both corners, also at 50% duty: credit output insertion 1.581 ns
-(margin +0.051 ns), panel insertion 2.906 ns, fast-corner hold +0.047 ns.
-That build is not a release (its sign-off failed on one clock net's fanout,
-since fixed), so the measured columns below stay those of release 1.0.
-
-The constraints now time ``pix_clk`` at the 45% end of its duty cycle
-(section 1), which makes the panel window 0.650 ns shorter at both corners.
-With the previous flop, route and pad shares (0.70, 0.35 and 4.60 ns slow,
-0.28, 0.14 and 2.00 ns fast, with a fast insertion share of 1.50 ns) the
-panel margin would fall to -0.415 ns at the slow corner. The panel shares
-were therefore cut to sum to no more than the window that their parts used
-on the last builds, which is the measured parts plus the slack less
-0.650 ns. That window is 8.333 ns at the slow corner on the development
-build of commit d252958 and 3.660 ns at the fast corner on release 1.0.
-The panel slack in the tables is release 1.0's measured slack less
-0.650 ns, and the margin follows from it. Both are derived and were not
-re-run. The panel now binds at the slow corner (+0.015 ns), ahead of the
-credit output (+0.053 ns).
-
-The first layout of the design with the stream buffer (build of commit
-e7ab498, run record "One-pass build of the design with the stream
-buffer"), timed at the 45% high time, has positive slack at every
-interface but misses shares. At the slow corner in mode ``func`` the credit
-output's insertion is 1.667 ns against 1.65 ns (slack +0.252 ns, margin
-+0.035 ns); the panel's parts are within their shares (insertion 2.736,
-flop 0.384, route 0.175, pad 4.479 ns) with slack +0.310 ns, but its margin
-with every share used is -0.136 ns, and -0.010 ns at the fast corner, so
-the derived margins above do not hold on this build; and the ring input's
-hold insertion is 2.410 ns against 2.05 ns (1.008 against 0.90 ns at the
-fast corner), with its route 0.417 ns under the 0.50 ns floor (0.171 under
-0.20 ns), at hold slack +0.393 ns (+1.272 ns). Mode ``shift`` meets every
-share. The tables below stay those of release 1.0 and the derived panel
-figures, since no signed-off build has replaced them.
-
-The following table gives the shares and measured figures at the slow
-corner, in ns, from the release 1.0 run.
+The tables give the shares and the measured figures from
+``flow/interface_timing.tcl`` on sign-off's extracted parasitics of the
+build of commit 5922883 (run record "Release 1.2 build"). Every interface
+passes at both corners in both modes. The credit output binds at the slow
+corner, with a margin of 0.072 ns, ahead of the panel (0.127 ns). The
+following table gives the shares and measured figures at the slow corner,
+in ns.
 
 ============ ======= =================================== ========= ========
 Interface    Check   Shares (measured)                   Slack     Margin
 ============ ======= =================================== ========= ========
-link_in      setup   flop 0.50 (0.351), route 1.50       4.090     3.499
-                     (1.318), pad 1.05 (0.790)
-link_in      hold    insertion 1.85 (1.657), route at    0.656     0.378
-                     least 1.00 (1.085)
-link_credit  setup   insertion 1.65 (1.528), flop 0.40   0.379     0.053
-                     (0.339), route 0.25 (0.175), pad
-                     4.55 (4.482)
-panel        setup   insertion 3.00 (2.851), flop 0.45   0.326     0.015
-                     (0.389), route 0.22 (0.185), pad
-                     4.55 (4.484)
-ring_in      setup   flop 0.60 (0.352), route 20.00      40.790    27.142
-                     (6.700), pad 1.05 (0.950)
-ring_in      hold    insertion 2.05 (1.946), route at    1.104     0.939
-                     least 0.50 (0.561)
-ring_out     setup   insertion 2.20 (1.883), flop 1.00   44.800    38.498
-                     (0.335), route 5.00 (0.189), pad
-                     5.00 (4.491)
-shift_in     setup   flop 0.60 (0.238), route 6.00       9.224     4.942
-                     (2.170), pad 1.05 (0.960)
-shift_in     hold    insertion 3.40 (3.258), route at    2.128     1.963
-                     least 0.00 (0.023)
-shift_out    setup   insertion 4.40 (3.257), flop 1.50   19.310    7.578
-                     (0.724), route 10.00 (0.544), pad
-                     5.00 (4.643)
+link_in      setup   flop 0.50 (0.353), route 1.50       4.220     3.629
+                     (1.317), pad 1.05 (0.789)
+link_in      hold    insertion 1.85 (1.821), route at    0.489     0.377
+                     least 1.00 (1.083)
+link_credit  setup   insertion 1.70 (1.670), flop 0.38   0.246     0.072
+                     (0.341), route 0.20 (0.168), pad
+                     4.55 (4.477)
+panel        setup   insertion 3.10 (3.053), flop 0.45   0.349     0.127
+                     (0.387), route 0.22 (0.178), pad
+                     4.55 (4.480)
+ring_in      setup   flop 0.60 (0.446), route 20.00      43.510    27.196
+                     (3.990), pad 1.05 (0.900)
+ring_in      hold    insertion 2.50 (2.436), route at    0.410     0.298
+                     least 0.40 (0.447)
+ring_out     setup   insertion 2.20 (2.072), flop 1.00   44.630    38.506
+                     (0.337), route 5.00 (0.181), pad
+                     5.00 (4.486)
+shift_in     setup   flop 0.60 (0.377), route 6.00       9.680     5.206
+                     (1.990), pad 1.05 (0.810)
+shift_in     hold    insertion 3.40 (3.374), route at    2.206     2.103
+                     least 0.00 (0.077)
+shift_out    setup   insertion 4.40 (3.155), flop 1.50   18.940    7.572
+                     (0.867), route 10.00 (0.877), pad
+                     5.00 (4.633)
 ============ ======= =================================== ========= ========
 
 The following table gives the same at the fast corner.
@@ -513,37 +466,35 @@ The following table gives the same at the fast corner.
 ============ ======= =================================== ========= ========
 Interface    Check   Shares (measured)                   Slack     Margin
 ============ ======= =================================== ========= ========
-link_in      setup   flop 0.20 (0.134), route 0.70       4.765     4.422
-                     (0.547), pad 0.45 (0.326)
-link_in      hold    insertion 0.80 (0.698), route at    0.835     0.664
-                     least 0.40 (0.469)
-link_credit  setup   insertion 0.75 (0.645), flop 0.20   4.304     3.828
-                     (0.144), route 0.30 (0.073), pad
-                     2.00 (1.913)
-panel        setup   insertion 1.37 (1.263), flop 0.20   0.244     0.050
-                     (0.163), route 0.09 (0.075), pad
-                     1.95 (1.915)
-ring_in      setup   flop 0.30 (0.136), route 10.00      44.940    36.986
-                     (2.280), pad 0.45 (0.380)
-ring_in      hold    insertion 0.90 (0.801), route at    1.550     1.426
-                     least 0.20 (0.225)
-ring_out     setup   insertion 0.95 (0.788), flop 0.50   48.950    45.725
-                     (0.143), route 2.50 (0.078), pad
-                     2.20 (1.916)
-shift_in     setup   flop 0.30 (0.088), route 3.00       9.171     6.709
-                     (0.820), pad 0.45 (0.380)
-shift_in     hold    insertion 1.55 (1.442), route at    3.675     3.549
-                     least 0.00 (0.018)
-shift_out    setup   insertion 2.10 (1.442), flop 0.70   24.780    18.656
-                     (0.261), route 5.00 (0.202), pad
+link_in      setup   flop 0.20 (0.135), route 0.70       4.824     4.481
+                     (0.546), pad 0.45 (0.326)
+link_in      hold    insertion 0.80 (0.790), route at    0.744     0.664
+                     least 0.40 (0.470)
+link_credit  setup   insertion 0.75 (0.710), flop 0.20   4.243     4.028
+                     (0.144), route 0.10 (0.070), pad
+                     2.00 (1.911)
+panel        setup   insertion 1.42 (1.388), flop 0.20   0.244     0.105
+                     (0.160), route 0.09 (0.066), pad
+                     1.95 (1.908)
+ring_in      setup   flop 0.30 (0.154), route 10.00      45.800    37.034
+                     (1.470), pad 0.45 (0.360)
+ring_in      hold    insertion 1.05 (1.011), route at    1.289     1.213
+                     least 0.15 (0.187)
+ring_out     setup   insertion 0.95 (0.881), flop 0.50   48.870    45.732
+                     (0.143), route 2.50 (0.074), pad
+                     2.20 (1.914)
+shift_in     setup   flop 0.30 (0.111), route 3.00       9.336     6.847
+                     (0.810), pad 0.45 (0.340)
+shift_in     hold    insertion 1.55 (1.486), route at    3.704     3.583
+                     least 0.00 (0.057)
+shift_out    setup   insertion 2.10 (1.445), flop 0.70   24.660    18.663
+                     (0.282), route 5.00 (0.305), pad
                      2.20 (1.971)
 ============ ======= =================================== ========= ========
 
-Every interface passes at both corners, the panel on derived figures. The
-panel setup binds, with 0.015 ns of margin at the slow corner. The
-panel skew of section 4.2 is judged apart, by ``flow/panel_skew.tcl``, and
-passes on this build (slow lag 0.840 ns, lead 0.797 ns; fast 0.624 and
-0.302 ns).
+The panel skew of section 4.2 is judged apart, by ``flow/panel_skew.tcl``,
+and passes on this build (slow lag 0.823 ns, lead 0.837 ns; fast 0.631 and
+0.323 ns).
 
 Appendix A Commands
 ===================

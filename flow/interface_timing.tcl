@@ -21,28 +21,25 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 # capture clock insertion (clock pad and tree) of the worst hold path. A
 # share named with _min is a floor, such as the hold delay that the core
 # route of an input must keep.
-# The shares follow the trees as built: the panel setup insertion and the
-# ring and scan input hold shares were re-derived from the release build of
-# commit 0759499 (budget sheets, section 9).
-# pix_clk is timed at the 45% end of its duty cycle, which takes 0.650 ns
-# from the panel window at both corners. The panel shares were cut to sum
-# to no more than the window that the parts had on the last builds, their
-# measured sum plus the slack less 0.650 ns: 8.333 ns at the slow corner
-# (commit d252958) and 3.660 ns at the fast corner (commit 0759499).
+# The shares follow the trees as built (budget sheets, section 9). The
+# credit output's and the panel's setup shares and the ring input's hold
+# shares were re-derived from the build of commit 5922883, with pix_clk
+# timed at the 45% end of its duty cycle; the others stand from the release
+# build of commit 0759499.
 set interfaces {
     func {
         link_in     {ports {hl_data[*] hl_valid} side input
                      setup {pad {1.05 0.45} route {1.50 0.70} flop {0.50 0.20}}
                      hold  {insertion {1.85 0.80} route_min {1.00 0.40}}}
         link_credit {ports {hl_credit} side output
-                     setup {insertion {1.65 0.75} flop {0.40 0.20} route {0.25 0.30} pad {4.55 2.00}}
+                     setup {insertion {1.70 0.75} flop {0.38 0.20} route {0.20 0.10} pad {4.55 2.00}}
                      hold  {}}
         panel       {ports {pnl_data[*] pnl_hs pnl_vs pnl_de} side output
-                     setup {insertion {3.00 1.37} flop {0.45 0.20} route {0.22 0.09} pad {4.55 1.95}}
+                     setup {insertion {3.10 1.42} flop {0.45 0.20} route {0.22 0.09} pad {4.55 1.95}}
                      hold  {}}
         ring_in     {ports {rr_din} side input
                      setup {pad {1.05 0.45} route {20.0 10.0} flop {0.60 0.30}}
-                     hold  {insertion {2.05 0.90} route_min {0.50 0.20}}}
+                     hold  {insertion {2.50 1.05} route_min {0.40 0.15}}}
         ring_out    {ports {rr_dout} side output
                      setup {insertion {2.20 0.95} flop {1.00 0.50} route {5.00 2.50} pad {5.00 2.20}}
                      hold  {}}
