@@ -6,10 +6,178 @@
  rift-tcon release notes
 =========================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Release
+-----------
+
+Release 1.2 of rift-tcon is the layout of commit 5922883's RTL and flow
+(run record "Release 1.2 build"). ``make signoff``, with no arguments, from
+a clean clone with an empty build folder, started at commit 890edc3 and
+moved forward to commit bc301c5 before its sign-off (build B), ended in
+one pass with exit status 0: sign-off's verdict is SIGNOFF PASS with 29
+checks, and every check of the project passed, the interface check with the
+shares that the budget sheets (section 9) re-derive from this layout. The
+commits from 5922883 to bc301c5 change no flow stage's input. An earlier
+``make signoff`` of commit 5922883 (build A, whose sign-off ran at commit
+9e383f3 over the same build folder) gave the same bytes in every view and
+the same sign-off figures; the shares were derived on it, and the release
+run on it at commit bc301c5 gave SIGNOFF PASS with 30 checks, the record
+among them.
+
+Release 1.2 is the signed-off layout of rift-tcon. It keeps the frozen
+outline (2237.76 um core, 3024.0 um die), the pad map and the bond list of
+the earlier releases, and adds the 13th SRAM inside the outline (rift-tcon
+design review, L2).
+
+1.2 Changes against release 1.1
+-------------------------------
+
+The following table gives the changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Change
+     - Effect
+   * - Stream buffer and two-word unpacker (``rtl/stream_buf.sv``,
+       ``rtl/unpacker.sv``)
+     - A 2730-word buffer in one RM_IHPSG13_1P_512x64 SRAM (the 13th SRAM,
+       at the top of the west column) between the host FIFO and the
+       unpacker, which takes two words a cycle, so that every stream within
+       the rate bound plays (design specification, sections 3.5 and 5.3).
+   * - Soft resets (``rtl/clk_rst.sv``)
+     - Each CTRL soft reset bit enters each domain through a two-flop
+       synchronizer, so no soft reset clears a flop between clock edges; the
+       link reset follows the core stream reset; the release flops of the
+       core stream and decoder resets are reset by the core's synchronized
+       chip reset, so ``rst_n`` reaches only synchronizer flops. The host
+       clears its credits at the first rr_clk edge after a soft reset frame
+       (interface specification).
+   * - Panel syncs in reset (``rtl/timing_gen.sv``)
+     - The syncs take the reset polarity from the first ``pix_clk`` edge in
+       ``rst_n``.
+   * - Panel window at 45% duty (``constraints/clocks.sdc``)
+     - ``pix_clk`` is timed at a 5.844 ns high time and hold at the 55%
+       end; at that duty cycle the panel outputs change within 0.64 ns of
+       the falling edge of ``pnl_clk`` (interface specification, section
+       3.1).
+   * - Spare cells (``flow/spares.tcl``, ``flow/common.tcl``)
+     - Repairs keep the spare flops at their size; no spare flop takes its
+       reset straight from the ``rst_n`` pad.
+   * - ECO stage (``flow/eco.tcl``)
+     - A lockup latch clocked from over 150 um takes its launching flop's
+       clock net, and the stage's rounds go on while hold is under 0.02 ns.
+   * - Interface shares (``flow/interface_timing.tcl``, budget sheets,
+       section 9)
+     - Re-derived from this build: credit output insertion 1.70 ns (flop
+       0.38, route 0.20 ns), panel insertion 3.10 and 1.42 ns, ring input
+       hold insertion 2.50 and 1.05 ns with route floors 0.40 and 0.15 ns.
+
+1.3 Runs
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Result
+   * - ``make signoff`` from a clean clone of commit 5922883 (build A)
+     - Every flow stage and view in 2 h 28 min; stopped 10 checks into its
+       sign-off run by the end of a working session.
+   * - ``make signoff`` at commit 9e383f3 over that build folder
+     - exit status 2 in 49 min. No flow stage ran again; every view read
+       back, sign-off SIGNOFF PASS with 29 checks passed (lock, frozen,
+       levels, faults and record not applicable), the kit's antenna deck
+       with no marker, and every own check but the interface shares of
+       commit 9e383f3 (credit output, panel and ring input insertion over
+       their shares, with positive slack).
+   * - ``flow/interface_timing.tcl`` of commit bc301c5, both modes, slow
+       and fast, on that build's sign-off parasitics
+     - PASS at every interface; least margin 0.072 ns (credit output,
+       slow).
+   * - ``signoff run signoff/rift_tcon.toml --release -j 8 --out
+       build/signoff/release`` at commit bc301c5 on the same build
+     - SIGNOFF PASS: 30 checks passed, the record among them (16 of 16
+       items within 2% of ``runs/signoff.csv``); lock, frozen, levels and
+       faults not applicable. It does not read the project's own checks.
+   * - ``make eco-trial`` on build A
+     - exit status 0: 15 spare gates taken, 122 nets rerouted, 0 router
+       and 0 antenna violations; sign-off's ``frozen``, ``equiv`` and
+       ``rtl`` passed.
+   * - ``make antenna-deck-strict`` (as ``flow/antenna_deck.py --deck
+       strict``)
+     - PASS, 31 rules, no marker.
+   * - ``signoff run signoff/rift_tcon.full_drc.toml --only drc -j 4``
+     - PASS, 3 of 3 items, no counted marker (main and extra rules, the
+       1,128 bond pad markers noted), in 3,854 s
+   * - ``make signoff`` from a clean clone of commit 890edc3, moved to
+       bc301c5 before its sign-off (build B)
+     - exit status 0 in 2 h 32 min. Every flow stage, every view read back
+       with the same bytes as build A, sign-off SIGNOFF PASS with 29 checks
+       (the same figures in ``runs/signoff.csv``), the kit's antenna deck
+       with no marker, and every own check, the interface shares included.
+
+1.4 Figures
+-----------
+
+From sign-off in the ``make signoff`` runs of builds A and B, which agree
+(slacks in ns, mode ``func`` unless named):
+
+=============================== =========================================
+Figure                          Value
+=============================== =========================================
+Setup, slow / typical / fast    +0.246 / +0.321 / +0.244
+Setup, shift                    +9.336 or more
+Hold, slow / typical / fast     +0.103 / +0.089 / +0.029 (shift the same)
+Clock slew, port skew           76.5 ps, 0.522 ns
+Cells placed, cell area         50,818, 1.139 mm2 (2,618 spares)
+Router violations, DRC, LVS     0, 0, 26 of 26 items
+Static IR drop                  0.48% (5.80 mV)
+Power on the workload           123.8 mW, 64.4 mW of it in the pads
+Panel skew, slow                lag 0.823, lead 0.837 (limit 1.0)
+Panel skew, fast                lag 0.631, lead 0.323
+Credit output margin, slow      +0.072 (shares of commit bc301c5)
+=============================== =========================================
+
+The large views' sums, as ``make signoff`` printed them for both builds:
+
+=============================== ============ ==================================================================
+View                            Bytes        SHA-256
+=============================== ============ ==================================================================
+rift_tcon.gds                   131,916,342  a5980eaba1cc52d7670c5f4c902d7784fc99250e22739eebb84af43c955e9543
+rift_tcon.v                     8,054,833    b6e6d19dbb6db1db0689f2b02308edf4d29d20d930f867e762cb0de9d3a03f98
+rift_tcon.nom.spef              54,888,948   f8792ebf87824009d065dadd68746b12350186749c7f05b6d9d4d50742dd6d72
+rift_tcon.slow_1p08V_125C.spef  54,888,951   61f3790a071308eafbc0477167d5243e8eb676d5e92a620f01e27113549f58a2
+rift_tcon.typ_1p20V_25C.spef    54,888,948   f8792ebf87824009d065dadd68746b12350186749c7f05b6d9d4d50742dd6d72
+rift_tcon.fast_1p32V_m40C.spef  54,888,951   b4939a1c50ca6427bb51c8abcfa338606c5b4fd33fc04dd5148c1977d2d9c5c5
+=============================== ============ ==================================================================
+
+The GDS's content sum (``flow/gds_sum.py``) is
+56a164365275dc2b4d80709f63269e680d90f99fd4c6b1884d95c1a5eab41c94.
+
+1.5 Open items
+--------------
+
+The project's list of sign-off items is empty. Noted and not open:
+
+- The design review's findings S1 to S5 on the spare plan (rift-tcon
+  design review). Four spare clusters are in reach of 45% of the
+  ``u_line_slots`` registers and 74% of the ``u_stream_buf`` registers.
+- The ring input's capture tree is 0.49 ns later at the slow corner than
+  on release 1.0; its hold share was re-derived, and the cause in the
+  clock stage was not worked out.
+- 59 of 68 synchronizers survive the bench's reset probe on the build of
+  commit e7ab498 and are not shown to be equivalent (rift-tcon
+  verification plan, section 4).
+
+2 Release 1.1
+=============
+
+2.1 Release
 -----------
 
 Release 1.1 of rift-tcon is the layout that ``make signoff``, with no
@@ -17,14 +185,14 @@ arguments, built from a clean checkout of commit 7288e9f with an empty build
 folder, in one pass (run record "One-pass sign-off of release 1.1").
 Sign-off's verdict on it is SIGNOFF PASS, but the project's interface
 check failed on two clock insertion shares at the slow corner, so release
-1.1 is not signed off and release 1.0 stays the signed-off layout. It keeps release 1.0's frozen RTL, function, outline
+1.1 is not signed off. It keeps release 1.0's frozen RTL, function, outline
 (2237.76 um core, 3024.0 um die), pad map, bond list and budget shares.
 Commits after 7288e9f add the ECO stage and its trial, a header on the
 spare list, run records and documents, and commits 8495885, d252958 and
-f3ccfa7 change the clock and route stages (section 1.2); release 1.1 is to
-be built again from them (section 1.6).
+f3ccfa7 change the clock and route stages (section 2.2); release 1.2
+(section 1) is built with them.
 
-1.2 Changes against release 1.0
+2.2 Changes against release 1.0
 -------------------------------
 
 The following table gives the changes.
@@ -49,7 +217,7 @@ The following table gives the changes.
    * - Metal-only ECO stage (``make eco-trial``)
      - Cones of changed pins mapped onto spares, only changed nets routed,
        GDS streamed and sign-off's ``frozen``, ``equiv`` and ``rtl`` run
-       (section 1.5).
+       (section 2.5).
    * - Thread count
      - Every stage runs at 8 threads, fixed in the Makefile, as release 1.0
        was built, so ``make signoff`` with no arguments is the release
@@ -74,11 +242,11 @@ The following table gives the changes.
      - The spare flops stay off the trees while the tree builder runs and
        are then hung on their domain's tree through an ``sg13g2_buf_2``
        each, balanced with the registers; a group of spare flops sets no
-       clock target. In the first build of release 1.1 (section 1.6) the
+       clock target. In the first build of release 1.1 (section 2.6) the
        spare flops made the ``pix_clk`` and ``hl_clk`` trees later and two
-       clock insertion shares were missed in the build of section 1.3
+       clock insertion shares were missed in the build of section 2.3
        (run record "Spare flops and the clock trees"). Not yet in a
-       release build (section 1.6).
+       release build (section 2.6).
    * - Route stage
      - Logs the layer table of a failing incremental route (run record
        "Incremental global route (GRT-0116)"). The antenna repair before
@@ -90,7 +258,7 @@ The following table gives the changes.
      - A changed net that breaks the antenna rule takes the inputs of a
        free spare NAND2 (run record "Trial metal-only change").
 
-1.3 Runs
+2.3 Runs
 --------
 
 All runs are on one build folder of a clean clone of commit 7288e9f.
@@ -121,7 +289,7 @@ All runs are on one build folder of a clean clone of commit 7288e9f.
        1,128 bond pad markers noted), in 3,854 s; on the development
        build's GDS (top cell 8 shapes apart) the same in 3,334 s
 
-1.4 Figures
+2.4 Figures
 -----------
 
 From sign-off in the ``make signoff`` run (slacks in ns, mode ``func``
@@ -162,7 +330,7 @@ the GDS and the SPEF views carry no dates, a rebuild of commit 7288e9f is
 expected to give these bytes; the typical corner's SPEF equals the nominal
 one, because the typical corner uses the nominal capacitance.
 
-1.5 Trial metal-only change
+2.5 Trial metal-only change
 ---------------------------
 
 ``make eco-trial`` made ``STAT_UNDERRUN`` saturate on the release 1.1
@@ -172,14 +340,18 @@ placement, clock tree, ports, pins, pin order and outline kept), ``equiv``
 and ``rtl`` passed. One rerouted net broke the antenna rule (ratio 264 on
 Metal3 against 200). With the stage's antenna repair on spare NAND2 inputs
 (commit 83ba71c) the same trial repaired it on one spare NAND2 in one round
-and passed, with exit status 0; on the development build of section 1.6 it
+and passed, with exit status 0; on the development build of section 2.6 it
 passed with no repair needed (run records "Trial metal-only change" and
 "Development build with the spare flops off the trees").
 
-1.6 Open items
---------------
+2.6 Open items at release 1.1
+-----------------------------
 
-- The two interface shares of section 1.3 (``signoff/pending``). The
+Release 1.2 (section 1) closes the first and the third item; section 1.5
+gives what stands.
+
+
+- The two interface shares of section 2.3 (``signoff/pending``). The
   spare flops, as sinks of the tree builder, made the ``pix_clk`` and
   ``hl_clk`` trees later. A development build with the spare flops off the
   trees (commit d252958: stages 1 to 9 copied from the build of section
@@ -199,10 +371,10 @@ passed with no repair needed (run records "Trial metal-only change" and
 - 60 of 68 synchronizers survive the bench's reset probe and are not shown
   to be equivalent (rift-tcon verification plan, section 4).
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of rift-tcon is the layout that ``make signoff`` built from a
@@ -210,7 +382,7 @@ clean checkout of commit f0ea62d, with an empty build folder, in one pass
 (run record "One-pass sign-off of release 1.0"). Sign-off's verdict on it
 is SIGNOFF PASS, every check of the project passed in the same pass, and
 the release run on the same build gave SIGNOFF PASS under the release bars. The project's list
-of sign-off items is empty (section 2.5). Commits after f0ea62d change only
+of sign-off items is empty (section 3.5). Commits after f0ea62d change only
 run records and documents.
 
 The earlier release build of commit 0759499 (run record "Release 1.0
@@ -218,7 +390,7 @@ build") was resumed from copied stages, and its interface share check
 passed only by hand; its flow, constraints and RTL are those of commit
 f0ea62d, and it gave the same figures and the same netlist.
 
-2.2 Runs
+3.2 Runs
 --------
 
 All runs are on one build folder of a clean clone of commit f0ea62d, built
@@ -246,10 +418,10 @@ at 8 threads.
        items within 2% of the committed figures); lock, frozen, levels and
        faults not applicable; DRC 1165 s, LVS 1030 s
 
-2.3 Figures
+3.3 Figures
 -----------
 
-From sign-off in the ``make signoff`` run of section 2.2 (slacks in ns, mode
+From sign-off in the ``make signoff`` run of section 3.2 (slacks in ns, mode
 ``func`` unless named):
 
 =============================== =========================================
@@ -268,7 +440,7 @@ Panel skew, slow                lag 0.840, lead 0.797 (limit 1.0)
 Panel skew, fast                lag 0.624, lead 0.302
 =============================== =========================================
 
-2.4 Hand-off views
+3.4 Hand-off views
 ------------------
 
 ``make views`` builds every view from the routed database and reads each
@@ -279,7 +451,7 @@ committed under ``views/`` with their generator named at the top, and
 sign-off's ``rebuilt`` check holds them equal to the built ones. The
 large views are built, and the following table gives their sizes and
 SHA-256 checksums, as ``make signoff`` printed them on the build of
-section 2.2.
+section 3.2.
 
 =============================== ============ ==================================================================
 View                            Bytes        SHA-256
@@ -304,11 +476,11 @@ shapes and instances in a fixed order and leaves out dates) is
 47efc6bbef48e80905067f7fdeb4fc2108e41d59e28d49671788d9f616c6a9db, the
 same for both release builds.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The project's list of sign-off items is empty, and every check of the
-project passed in the ``make signoff`` of section 2.2.
+project passed in the ``make signoff`` of section 3.2.
 
 Noted and not open: the kit's extra DRC rules are not run (main rules and
 density are). The bench catches a lost reset on the second flop of the
@@ -319,7 +491,7 @@ section 4). The route stage's incremental global route ends congested
 (GRT-0116) and the stage routes again in full; the cause was not looked
 into.
 
-2.6 Rebuilding release 1.0
+3.6 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 is rebuilt from its own commit, whose Makefile defaults to 4
@@ -332,45 +504,3 @@ threads, with the command that built it::
 Its GDS then has the content sum above. Its bytes differ from build to
 build, because the GDS stage of that commit writes dates and the fill in
 thread order.
-
-3 Changes after release 1.1, not released
-=========================================
-
-No release contains these changes yet. The build of commit e7ab498 (run
-record "One-pass build of the design with the stream buffer") is their
-first layout, and sign-off failed there on the crossing check, whose cause
-commit 5922883 mends in the RTL; that RTL has not been laid out.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Change
-     - Effect
-   * - Stream buffer and two-word unpacker (``rtl/stream_buf.sv``,
-       ``rtl/unpacker.sv``)
-     - A 2730-word buffer in one RM_IHPSG13_1P_512x64 SRAM (the 13th SRAM,
-       at the top of the west column) between the host FIFO and the
-       unpacker, which takes two words a cycle, so that every stream within
-       the rate bound plays (design specification, sections 3.5 and 5.3).
-   * - Soft resets (``rtl/clk_rst.sv``)
-     - Each CTRL soft reset bit enters each domain through a two-flop
-       synchronizer; the link reset follows the core stream reset; the
-       release flops of the core stream and decoder resets are reset by the
-       core's synchronized chip reset (commit 5922883). The host clears its
-       credits at the first rr_clk edge after a soft reset frame
-       (interface specification).
-   * - Panel syncs in reset (``rtl/timing_gen.sv``)
-     - The syncs take the reset polarity from the first ``pix_clk`` edge in
-       ``rst_n``.
-   * - Panel window at 45% duty (``constraints/clocks.sdc``)
-     - ``pix_clk`` is timed at a 5.844 ns high time and hold at the 55%
-       end; at that duty cycle the panel outputs change within 0.64 ns of
-       the falling edge of ``pnl_clk`` (interface specification, section
-       3.1).
-   * - Spare cells (``flow/spares.tcl``, ``flow/common.tcl``)
-     - Repairs keep the spare flops at their size; no spare flop takes its
-       reset straight from the ``rst_n`` pad.
-   * - ECO stage (``flow/eco.tcl``)
-     - A lockup latch clocked from over 150 um takes its launching flop's
-       clock net, and the stage's rounds go on while hold is under 0.02 ns.

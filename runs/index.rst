@@ -34,6 +34,7 @@ dev_build_1_1     sign-off    d252958      +0.163    0.000    +0.047   0        
 stream_buffer     detail pl.  cae8efe      +0.226    n/a      n/a      n/a       n/a        43,353 / 0.968 mm2 cells
 dev_build_stream  ECO         cae8efe      +0.224    n/a      +0.055   n/a       0 (router) 33,143 after synthesis
 layout_stream     sign-off    e7ab498      +0.252    0.000    +0.066   0         0          50,155 / 1.129 mm2 cells
+release_1_2       sign-off    5922883      +0.246    0.000    +0.029   0         0          50,818 / 1.139 mm2 cells
 ================= =========== ============ ========= ======== ======== ========= ========== =======================
 
 The hold figure of eco_attempt was read before rerouting, and that run left
@@ -101,3 +102,10 @@ The run layout_stream is ``make signoff`` from a clean clone, moved from
 design with the stream buffer"), with sign-off's figures: setup at the slow
 corner (the credit output), hold at the fast corner. Sign-off failed on the
 crossing check (an RTL fault, mended in 5922883) and on the views.
+
+The run release_1_2 is the layout of release 1.2 (run record "Release 1.2
+build"): ``make signoff`` from a clean clone of 5922883, whose sign-off was
+stopped and ran again in ``make signoff`` at 9e383f3 over the same build,
+with sign-off's figures: setup at the slow corner (the credit output), hold
+at the fast corner. Sign-off passed; the interface shares were re-derived
+from it in bc301c5.

@@ -14,32 +14,30 @@ interface specification (both in `doc/`).
 
 ![Layout of the whole die](doc/layout.png)
 
-The picture shows the whole die as `make signoff` built it from a clean
-checkout (commit e7ab498, run record "One-pass build of the design with the
-stream buffer", in `runs/`): the pad ring with its bond pads, the stream
-buffer's SRAM at the top of the west column, the slot SRAMs in the west and
-east columns, the line-above SRAMs along the south, the standard cells
-between them and the reserved corner at the core's lower left. The same
-layout drawn by KLayout from the final GDS (fill and cell outlines hidden)
-is `doc/layout_gds.png`, and `doc/layout_gds_column.png` shows the lowest
+The picture shows the whole die of release 1.2 as `make signoff` built it
+from a clean checkout (commit 5922883, run record "Release 1.2 build", in
+`runs/`): the pad ring with its bond pads, the stream buffer's SRAM at the
+top of the west column, the slot SRAMs in the west and east columns, the
+line-above SRAMs along the south, the standard cells between them and the
+reserved corner at the core's lower left. The same layout drawn by KLayout
+from the final GDS (fill and cell outlines hidden) is
+`doc/layout_gds.png`, and `doc/layout_gds_column.png` shows the lowest
 SRAM pair of the west slot column with its 120 um pin channel and routing.
 
 ## Targets and results
 
-All figures come from one `make signoff`, with no arguments, from a clean
-clone with an empty build folder, started at commit 3692d2e and moved to
-commit e7ab498 before its ECO stage (the only flow input that changed is
-the ECO stage; run record "One-pass build of the design with the stream
-buffer"). Sign-off's verdict on it was **SIGNOFF FAIL**: 27 checks passed,
-and two failed. `rebuilt` failed because `views/` then held the views of
-the 7288e9f build; this build's views are now committed. `crossings`
-failed on a fault of the RTL: the core stream reset's release flop was
-reset by `rst_n` and fed the stream resets, which sign-off's reset scheme
-does not allow. Commit 5922883 mends it in the RTL (see Status), and that
-RTL has no routed layout yet, so **the current design is not signed off**.
-The project's own interface check also failed on shares of the budget
-sheets, with positive slack at every interface. The figures below are
-those of the build of e7ab498.
+All figures come from release 1.2 (run record "Release 1.2 build").
+`make signoff`, with no arguments, from a clean clone with an empty build
+folder, started at commit 890edc3 and moved forward to commit bc301c5
+before its sign-off (build B), ended in one pass with exit status 0:
+sign-off's verdict is **SIGNOFF PASS** (29 checks), and every check of the
+project passed. The commits between change no flow stage's input; bc301c5
+holds the interface shares that the budget sheets re-derive from the trees
+of the same flow. The GDS, netlist and SPEF views of build B and the
+committed views are byte for byte those of the earlier `make signoff` of
+commit 5922883 (build A), on which the shares were derived and the release
+run (`signoff run signoff/rift_tcon.toml --release`, at commit bc301c5)
+gave **SIGNOFF PASS** with 30 checks, the sign-off record among them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,31 +45,31 @@ those of the build of e7ab498.
 | Bench runs | all pass | 18 of 18 items pass | sign-off bench |
 | Line / branch coverage | at least 90% each | 98.2% / 98.6% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 100% (30 of 30), 95% in control (19 of 20) | sign-off mutants |
-| Cells | planned 31,000, limit 62,000 | 33,114 after synthesis, 50,155 placed (2,669 of them spares) | sign-off size, placement |
-| Setup, slow corner | met | +0.252 ns (the credit output on hl_clk); the worst core_clk path +0.287 ns in the flow's ECO stage | sign-off slack; ECO stage |
-| Setup, typical and fast, and shift | met | +0.288, +0.225 ns (panel outputs at 45% `pix_clk` high time); shift +8.959 ns or more | sign-off slack |
-| Hold, every corner | met | +0.066 ns at the fast corner (func and shift) | sign-off slack |
+| Cells | planned 31,000, limit 62,000 | 33,114 after synthesis, 50,818 placed (2,618 of them spares) | sign-off size, placement |
+| Setup, slow corner | met | +0.246 ns (the credit output on hl_clk); the worst core_clk path +0.252 ns in the flow's ECO stage | sign-off slack; ECO stage |
+| Setup, typical and fast, and shift | met | +0.321, +0.244 ns (the fast one a panel output at the 45% `pix_clk` high time); shift +9.336 ns or more | sign-off slack |
+| Hold, every corner | met | +0.029 ns at the fast corner (func and shift) | sign-off slack |
 | Electrical | Liberty and SDC limits | 19 of 19 items pass | sign-off electrical |
-| Clock slew, port skew | 150 ps; within 2-3% of the period of the mean | 69.7 ps; 0.523 ns, 16 of 16 items pass | sign-off clocks |
-| Clock-domain crossings | every crossing listed and of its scheme | **fail**: 17 of 18 items; `core_stream_release_n_reg` reset by `rst_n` (RTL mended in 5922883, not laid out) | sign-off crossings |
-| Core outline | square, 54% | 2237.76 um, 59.2% of the core less the corner (58.6% without spares) | spare check in `make views` |
+| Clock slew, port skew | 150 ps; within 2-3% of the period of the mean | 76.5 ps; 0.522 ns, 16 of 16 items pass | sign-off clocks |
+| Clock-domain crossings | every crossing listed and of its scheme | 18 of 18 items pass | sign-off crossings |
+| Core outline | square, 54% | 2237.76 um, 59.4% of the core less the corner (58.8% without spares) | spare check in `make views` |
 | Die | at most 9,144,576 um2 | 3024.0 um square, 9,144,576 um2 | sign-off goals |
 | Signal and clock wire on TopMetal1/2 | 0 um | 0 um | sign-off goals |
 | Router violations, antennas | none | 0, pass | sign-off routing, antenna |
-| Antennas on the GDS | no marker | kit deck: no marker (31 rules) | `make antenna-deck` within `make signoff` |
-| Static IR drop | at most 3% per rail | 0.56% (6.73 mV) | sign-off ir |
-| Power on the workload | | 122.6 mW (64.4 mW in the pads) | sign-off power |
-| Panel clock-to-data skew | at most 1.0 ns | slow lag 0.857 / lead 0.734 ns, fast 0.642 / 0.276 ns | `flow/panel_skew.tcl` on sign-off's parasitics |
-| Panel skew group | 150 ps (design review R3) | 0.131 ns routed | ECO stage |
-| Interface budgets | every share met at both corners | **fail**: positive slack everywhere; at the slow corner the credit output's insertion is 1.667 ns against 1.65 ns, the panel's margin with every share used is -0.136 ns (fast -0.010 ns), and the ring input's hold insertion is 2.410 ns against 2.05 ns (fast 1.008 against 0.90) with its route under the floor; mode shift passes | `flow/interface_timing.tcl` on sign-off's parasitics |
+| Antennas on the GDS | no marker | kit deck: no marker (31 rules); stricter deck: no marker | `make antenna-deck` within `make signoff`; `make antenna-deck-strict` |
+| Static IR drop | at most 3% per rail | 0.48% (5.80 mV) | sign-off ir |
+| Power on the workload | | 123.8 mW (64.4 mW in the pads) | sign-off power |
+| Panel clock-to-data skew | at most 1.0 ns | slow lag 0.823 / lead 0.837 ns, fast 0.631 / 0.323 ns | `flow/panel_skew.tcl` on sign-off's parasitics |
+| Panel skew group | 150 ps (design review R3) | 0.148 ns routed | ECO stage |
+| Interface budgets | every share met at both corners | pass with the shares of bc301c5, least margin 0.072 ns (credit output, slow); with the shares before it, insertion of the credit output, panel and ring input over their shares, with positive slack | `flow/interface_timing.tcl` on sign-off's parasitics |
 | Reserved corner | no shape below TopMetal1 | only TopMetal1, TopVia2 and TopMetal2 in the GDS, fill included | `flow/check_gds_corner.py` |
 | Bond list | 95 pads on LQFP-100, no crossing | pass, pins 22 to 26 open | `flow/check_bond_list.py` |
-| Scan chains | 2, balanced within 10% | 4,446 and 4,445 flops (157 spare flops among them), shift simulation passes | `tests/scan_shift/run.sh` |
+| Scan chains | 2, balanced within 10% | 4,444 and 4,444 flops (154 spare flops among them), shift simulation passes | `tests/scan_shift/run.sh` |
 | Control outputs after reset | never unknown | none unknown (pass) | `tests/four_state/run.sh` |
-| Spare cells | metal-only change of about 30 gates and 2 flops | 157 clusters, 2,669 cells, every one in place, tied and supplied | spare check in `make views` |
+| Spare cells | metal-only change of about 30 gates and 2 flops | 154 clusters, 2,618 cells, every one in place, tied and supplied; the trial change took 15 spares, 0 router and antenna violations, and sign-off's frozen, equiv and rtl pass | spare check in `make views`; `make eco-trial` |
 | Equivalence, RTL match, gate simulation | pass | pass | sign-off equiv, rtl, gatesim |
 | LVS | no mismatch | pass, 26 of 26 items | sign-off lvs |
-| DRC | no marker | 0 (main rules and density); the whole deck was not run on this GDS | sign-off drc |
+| DRC | no marker | 0 (main rules and density); whole deck with extra rules: 0 counted (the 1,128 bond pad markers noted) | sign-off drc; `make full-drc` |
 | Hand-off views | each read back | pass; the committed views are this build's | `make views` |
 
 ## Using the repository
@@ -114,22 +112,24 @@ stream within the rate bound could underrun, the syncs took the old
 polarity for two edges after `rst_n` asserted, and soft resets cleared
 flops between clock edges (commits bd61ba6 to 2c40617), and once more for
 the reset of the core stream release flop, which sign-off's crossing check
-failed on the first layout (commit 5922883). The core outline is
+failed on the first layout (commit 5922883). The RTL is frozen again at
+commit 5922883, the RTL of release 1.2. The core outline is
 frozen at 2237.76 um square (die 3024.0 um); its derivation is in the
 specification, section 10.1. The outline never grows: the spare cells and
 the stream buffer's SRAM fit inside it.
 
 ## Status
 
-The figures above and the views in `views/` come from the build of commit
-e7ab498. The RTL of main differs from that build in one change, commit
-5922883, so no layout of the current RTL exists yet. Release 1.0 (commit
-f0ea62d) is the signed-off layout and stays buildable from its commit
-(rift-tcon release notes, section 2.6); release 1.1 (commit 7288e9f) was not
-signed off.
+The figures above and the views in `views/` come from release 1.2, the
+build of commit 5922883. Main differs from that build in no flow stage's
+input: later commits change the views, the interface shares, the sign-off
+record, run records and documents. Release 1.2 is the signed-off layout.
+Release 1.0 (commit f0ea62d) stays buildable from its commit (rift-tcon
+release notes, section 3.6); release 1.1 (commit 7288e9f) was not signed
+off.
 
-Since release 1.1 the design has changed in the RTL, the constraints and
-the flow:
+Release 1.2 changes the design of release 1.1 in the RTL, the constraints
+and the flow (rift-tcon release notes, section 1.2):
 
 - A 2730-word stream buffer in one 512 x 64 SRAM between the host FIFO and
   the unpacker, and an unpacker that takes two words a cycle, so that a
@@ -142,45 +142,35 @@ the flow:
 - Soft resets assert and release at each domain's clock edges, so no soft
   reset clears a flop between edges (`make reset-domains`, in `make ci`,
   failed on the old RTL), and the panel syncs take the reset polarity from
-  the first `pix_clk` edge in `rst_n` (bench run `reset_chip`). Since
-  5922883 the core stream and decoder release flops are reset by the
-  core's synchronized chip reset, so `rst_n` reaches only synchronizer
-  flops.
+  the first `pix_clk` edge in `rst_n` (bench run `reset_chip`). The core
+  stream and decoder release flops are reset by the core's synchronized
+  chip reset, so `rst_n` reaches only synchronizer flops (sign-off's
+  crossing check failed on the first layout without it).
 - Mode func times the panel outputs at a 45% `pix_clk` high time and hold
-  at the 55% end; the panel shares of the budget sheets were cut to the
-  shorter window.
+  at the 55% end.
 - Every repair stage keeps the spare flops at their size; a spare flop
   takes no reset straight from the `rst_n` pad; the ECO stage clocks a
   far lockup latch from its launching flop's net and repairs hold to
   0.02 ns.
+- The interface shares of the credit output, the panel and the ring input
+  were re-derived from this build's trees (rift-tcon pad interface budgets,
+  section 9).
 
 Closed: the specification and interface (with the review of the changed
 architecture, rift-tcon design review, L1 to L5), the pad map and bond
 list, the reference model and its cases, the rate model, the constraints of
-both modes, and a routed layout of e7ab498 on which every sign-off check
-but `crossings` and `rebuilt` passed. On commit 5922883 sign-off's design,
-bench (18 of 18 items), coverage and mutants checks pass, `make
-reset-domains` passes, and sign-off's crossing check passes 18 of 18 items
-on its placed database.
+both modes, and the layout of release 1.2 with SIGNOFF PASS and every
+check of the project passing. `signoff/pending` is empty and has been
+removed. The trial metal-only change (`eco/trial/` with
+`flow/eco_metal.tcl`, outside `make signoff` and CI) runs on the routed
+database of the current commit's layout and passed on release 1.2.
 
-Open:
-
-- The layout of commit 5922883 and its `make signoff` from a clean checkout
-  with SIGNOFF PASS, the release run, the release notes and the
-  integration notes' figures of that build. A clean clone of 5922883 was
-  started with `make signoff`. At this commit its sign-off was still
-  running: the flow ended with setup +0.252 ns at the slow corner and hold
-  +0.029 ns at the fast corner (ECO stage), and sign-off's crossing check
-  passed 18 of 18 items on its routed database, while `rebuilt` failed,
-  since that clone holds older views. Its other results are not in this
-  commit.
-- `interface_budgets` in `signoff/pending`: the shares of the budget
-  sheets (credit output insertion, panel margin at both corners, ring input
-  hold insertion and route floor) are missed with positive slack at every
-  interface (see the table above).
+Open: nothing on the project's list of sign-off items.
 
 Noted:
 
+- The requirements plan 12 SRAMs; the stream buffer is a 13th, inside the
+  frozen outline (rift-tcon design review, L2).
 - The bench's stuffed rows catch a stream buffer of about 2100 words or
   less, not one just below the 2168-word threshold of the rate model,
   which needs 100 or more block rows to show. In `reset_pix` the check
@@ -190,37 +180,38 @@ Noted:
 - The reset-domain check passes a flop reset straight from `rst_n`
   without checking that its release is synchronized, and checks
   asynchronous resets only; data crossings and the reset structure are
-  left to sign-off's crossing check, which found the release flop of
-  5922883's fix that this check passed.
+  left to sign-off's crossing check, which found the release flop fault
+  that this check passed.
 - The synchronizer reset probe (`make sync-probe`) takes the reset off each
   synchronizer's second flop in turn: on commit e7ab498 the bench caught 9
   of 68 (8 of 68 on f0ea62d). The other 59 survive every run and are not
-  shown to be equivalent (rift-tcon verification plan, section 4).
+  shown to be equivalent (rift-tcon verification plan, section 4). It was
+  not run on 5922883, whose RTL differs from e7ab498 only in the reset of
+  the two release flops.
 - The design review of the spare plan (rift-tcon design review, S1 to S5)
   found the reach too short once slews carry, the unpacker's counters out
   of reach in the east channel, spare flop resets that do not suit
   `rst_n`-only logic, too few XOR spares and no antenna remedy for a
   metal-only change. S5 has a remedy in the metal-only change stage; the
-  others are open. In the build of e7ab498 the spare check reports 43% of
-  `u_line_slots` registers and 72% of `u_stream_buf` registers with four
+  others are open. In release 1.2 the spare check reports 45% of
+  `u_line_slots` registers and 74% of `u_stream_buf` registers with four
   clusters in reach.
-- The trial metal-only change (`make eco-trial`) passed on the release
-  1.1 database of 7288e9f and on the development build of d252958 (run
-  records "Trial metal-only change" and "Development build with the spare
-  flops off the trees"); it was not run on the build of e7ab498.
+- The ring input's capture tree (`rr_clk`) is 0.49 ns later at the slow
+  corner than on release 1.0, and the credit output's insertion grew to
+  1.670 ns; their shares were re-derived. In the clock stage's log of the
+  build of e7ab498 the targets of `hl_clk` and `rr_clk` were set by single
+  registers behind far-sink buffers of their own; whether that causes the
+  later trees was not worked out.
 - With the new clock trees the route stage's antenna repair stopped twice
   with GRT-0228 (an edge usage of 65535, counted below zero, in the
   router's reroute); starting the repair from a whole global route, with
   diodes only, avoided it (run record "Development build with the spare
   flops off the trees"). The cause inside the router was not looked into.
-- The stricter antenna deck (`make antenna-deck-strict`) and the whole DRC
-  deck (`make full-drc`) were not run on the GDS of e7ab498. On release
-  1.0's GDS the stricter deck flagged two core nets at 206.4 and 200.2.
 - The route stage's incremental global route overflowed one Metal3 track
   in the east gap behind an SRAM pair in release 1.0 (GRT-0116); in the
-  release 1.1 build and the build of e7ab498 it converged. A placement
-  blockage over the gaps fixes the cause and is left to a later layout
-  change (run record "Incremental global route (GRT-0116)").
+  builds since release 1.1 it converged. A placement blockage over the
+  gaps fixes the cause and is left to a later layout change (run record
+  "Incremental global route (GRT-0116)").
 - The flow reads the flow platform's LEF views and standard-cell Liberty
   of the kit (as sign-off's timing does); pad and SRAM Liberty come from
   the kit itself.
