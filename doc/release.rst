@@ -170,9 +170,9 @@ The project's list of sign-off items is empty. Noted and not open:
 - The ring input's capture tree is 0.49 ns later at the slow corner than
   on release 1.0; its hold share was re-derived, and the cause in the
   clock stage was not worked out.
-- 59 of 68 synchronizers survive the bench's reset probe on the build of
-  commit e7ab498 and are not shown to be equivalent (rift-tcon
-  verification plan, section 4).
+- 59 of 68 synchronizers survive the bench's reset probe on the RTL of
+  this release and are not shown to be equivalent (rift-tcon verification
+  plan, section 4).
 
 2 Release 1.1
 =============

@@ -313,7 +313,9 @@ reset block's link synchronizer by ``reset_random`` (seed 2). Its run on
 commit e7ab498, with the soft reset synchronizers of ``clk_rst`` and the
 12 bench runs of the stream buffer, caught 9 of 68: the same seven in the
 FIFO by ``test_mode``, and the two pixel reset synchronizers by
-``reset_chip``; neither link domain synchronizer of the reset block is caught. The other
+``reset_chip``; neither link domain synchronizer of the reset block is caught. Its
+run on commit 99a476d (the RTL of release 1.2, at 4 jobs, 16 minutes)
+caught the same 9 of 68 by the same runs. The other
 59 survive every run, and are listed here as a weakness of the bench. No run
 or proof shows whether they are equivalent. From reading the RTL, not from
 a run: the link side's copy of the FIFO read pointer is read only once the

@@ -183,11 +183,10 @@ Noted:
   left to sign-off's crossing check, which found the release flop fault
   that this check passed.
 - The synchronizer reset probe (`make sync-probe`) takes the reset off each
-  synchronizer's second flop in turn: on commit e7ab498 the bench caught 9
-  of 68 (8 of 68 on f0ea62d). The other 59 survive every run and are not
-  shown to be equivalent (rift-tcon verification plan, section 4). It was
-  not run on 5922883, whose RTL differs from e7ab498 only in the reset of
-  the two release flops.
+  synchronizer's second flop in turn: on commit 99a476d (the RTL of
+  release 1.2) the bench caught 9 of 68, as on e7ab498 (8 of 68 on
+  f0ea62d). The other 59 survive every run and are not shown to be
+  equivalent (rift-tcon verification plan, section 4).
 - The design review of the spare plan (rift-tcon design review, S1 to S5)
   found the reach too short once slews carry, the unpacker's counters out
   of reach in the east channel, spare flop resets that do not suit
