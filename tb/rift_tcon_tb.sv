@@ -1576,6 +1576,22 @@ module rift_tcon_tb;
     check_range("STAT_DROPPED after words in LINK_RST and around its release",
                 stat[STAT_DROPPED], dropped_expected + 2, dropped_expected + junk_sent);
     check_equal("STAT_ERRORS after the resets", stat[STAT_ERRORS], 0);
+
+    // rst_n clears the snapshot registers too (interface specification,
+    // register table: every status counter resets to 0). The snapshot above
+    // holds nonzero blocks, busy cycles, frames and dropped words, and after
+    // rst_n every counter reads 0 until the next SNAP.
+    stage = "snapshot registers across rst_n";
+    if (stat[STAT_BLOCKS_LO] == 0 && stat[STAT_BLOCKS_HI] == 0) fail("STAT_BLOCKS snapshot is 0 before rst_n");
+    if (stat[STAT_BUSY_LO] == 0 && stat[STAT_BUSY_HI] == 0) fail("STAT_BUSY snapshot is 0 before rst_n");
+    if (stat[STAT_FRAMES] == 0) fail("STAT_FRAMES snapshot is 0 before rst_n");
+    if (stat[STAT_DROPPED] == 0) fail("STAT_DROPPED snapshot is 0 before rst_n");
+    host_stop();
+    chip_reset(CHIP_RESET_NS, 1'b0);
+    for (int i = 0; i < STAT_COUNT; i++) begin
+      ring_expect(7'(REG_STAT_FIRST + i), 16'h0000,
+                  $sformatf("status counter 0x%02h after rst_n, before a SNAP", REG_STAT_FIRST + i));
+    end
   endtask
 
   // register map, commit and refusal, both domains on one frame start
