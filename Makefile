@@ -260,6 +260,16 @@ check-floorplan: $(STAMP_DIR)/check_floorplan.sum $(FLOW_DIR)/9_detail_place.odb
 check-gds-corner: $(FLOW_DIR)/final.gds
 	$(PYTHON_EXE) flow/check_gds_corner.py $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def flow/outline.tcl
 
+# The kit's rule TM2.bR (wide TopMetal2 lines), measured without the
+# shielding that keeps the kit's deck from reporting it, and its test on
+# small bad and good layouts.
+.PHONY: check-tm2-wide-space tm2-wide-space-test
+check-tm2-wide-space: $(FLOW_DIR)/final.gds
+	$(PYTHON_EXE) flow/check_tm2_wide_space.py $(FLOW_DIR)/final.gds
+
+tm2-wide-space-test:
+	tests/tm2_wide_space/run.sh
+
 # ----------------------------------------------------------------------------
 # Documents
 # ----------------------------------------------------------------------------
@@ -349,6 +359,8 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(FLOW_DIR)/final_gds.png $
 	SCAN_DB=$(FLOW_DIR)/final.odb tests/scan_shift/run.sh || failed=1; \
 	tests/four_state/run.sh || failed=1; \
 	$(PYTHON_EXE) flow/check_gds_corner.py $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def flow/outline.tcl || failed=1; \
+	tests/tm2_wide_space/run.sh || failed=1; \
+	$(PYTHON_EXE) flow/check_tm2_wide_space.py $(FLOW_DIR)/final.gds || failed=1; \
 	python3 flow/check_bond_list.py --map flow/pads.txt --rtl rtl/rift_tcon.sv --def $(FLOW_DIR)/final.def \
 	    --lef $(BONDPAD_LEF) || failed=1; \
 	wait $$antenna || failed=1; \
