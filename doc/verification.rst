@@ -328,20 +328,19 @@ reset clears on both sides. The probe was seen to fail with the runs
 ``workload``, ``reset_chip`` and a ``test_mode`` that had no reset with
 stopped clocks, since the write pointer synchronizers then survive.
 
-A lost reset on a snapshot register shows at the pins only when the
-register held a value other than 0 at ``rst_n``, since the bench check's
-RTL simulation starts every register at 0. The run ``credits`` reads every
+A lost reset on a snapshot register shows at the pins only when the register
+held a value other than 0 at ``rst_n``, since the bench check's RTL
+simulation starts every register at 0. The run ``credits`` reads every
 counter after ``rst_n`` with nonzero snapshots of ``STAT_BLOCKS``,
-``STAT_BUSY``, ``STAT_FRAMES`` and ``STAT_DROPPED`` in place. With the
-reset of the ``STAT_DROPPED`` snapshot taken out of ``hl_rx`` (its line
+``STAT_BUSY``, ``STAT_FRAMES`` and ``STAT_DROPPED`` in place. With the reset
+of the ``STAT_DROPPED`` snapshot taken out of ``hl_rx`` (its line
 ``snap_dropped <= 16'd0;`` left empty) in the RTL of commit 01603e9,
-every run passed before this check (18 of 18 items); with it, ``signoff run --only bench`` on that RTL fails the run
-``credits`` alone (17 of 18 items), reading 0x002e from ``STAT_DROPPED``
-after ``rst_n``. The snapshots of ``STAT_ERRORS``, ``STAT_SHORT``,
-``STAT_LONG``, ``STAT_LATE`` and ``STAT_UNDERRUN`` are 0 at that
-``rst_n``, and no run reads them after an ``rst_n`` that found them
-nonzero, so a lost reset there is not caught; this is known from reading
-the bench, not from a run.
+``signoff run --only bench`` fails the run ``credits`` alone (17 of 18
+items), reading 0x002e from ``STAT_DROPPED`` after ``rst_n``. The snapshots
+of ``STAT_ERRORS``, ``STAT_SHORT``, ``STAT_LONG``, ``STAT_LATE`` and
+``STAT_UNDERRUN`` are 0 at that ``rst_n``, and no run reads them after an
+``rst_n`` that found them nonzero, so a lost reset there is not caught; this
+is known from reading the bench, not from a run.
 
 5 Checks outside the bench
 ==========================

@@ -8,15 +8,14 @@
 # figures are read from the kit's rule values.
 #
 # The kit's DRC deck writes this rule as a shielded separation between
-# TopMetal2 and its own wide part. A wide line is then in both inputs, and
-# its copy in one input lies on its edges in the other. Run on its own
-# (TopMetal2 table, recommended rules on, deep and flat mode, KLayout
-# 0.30.8) on a layout of two 12 um lines 4 um apart over 200 um, the deck
-# reported no TM2.bR marker, and sign-off's drc check, which runs that
-# deck, passed release 1.2's GDS with its core rings 4 um apart. This check
-# therefore measures the same separation without shielding. Both orders of
-# a pair give one marker area, so the areas are merged before they are
-# counted. tests/tm2_wide_space/run.sh shows it fail on bad layouts.
+# TopMetal2 and its own wide part, so each wide line is in both inputs.
+# Run on its own (TopMetal2 table, recommended rules on, deep and flat
+# mode, KLayout 0.30.8) on a layout of two 12 um lines 4 um apart over 200
+# um, the deck reports no TM2.bR marker, and the same separation without
+# shielding reports the pair. Sign-off's drc check runs that deck, so this
+# check measures the separation without shielding. Both orders of a pair
+# give one marker area, so the areas are merged before they are counted.
+# tests/tm2_wide_space/run.sh shows the check fail on bad layouts.
 
 import argparse
 import json
