@@ -688,7 +688,9 @@ the core edge in front of their pad, or at the nearest channel mouth.
 
 The core ring and mesh are on TopMetal1 and TopMetal2, fed from the four VDD
 and four VSS pads, with Metal1 rails along the rows and Metal5 straps across
-every SRAM's Metal4 supply pins. The grid reaches the north and east edges of
+every SRAM's Metal4 supply pins. The ring's VDD and VSS lines are 12 um wide
+and 5 um apart, the least space that the kit's rule TM2.bR allows beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um. The grid reaches the north and east edges of
 the reserved corner. Signals use Metal1 to Metal5. The static drop is limited
 to 3% per rail.
 

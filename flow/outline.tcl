@@ -22,9 +22,11 @@ set outline(die_side)     [expr {2 * $outline(core_offset) + $outline(core_side)
 set outline(corner_side)  400.0
 
 # Core ring: two rings on TopMetal1 (upright) and TopMetal2 (across),
-# VDD outside, VSS inside, 8 um from the core.
+# VDD outside, VSS inside, 8 um from the core. The rings are 5 um apart,
+# the least space that the kit's rule TM2.bR allows beside a TopMetal2 line
+# wider than 5 um over a run of more than 50 um.
 set outline(ring_width)    12.0
-set outline(ring_spacing)   4.0
+set outline(ring_spacing)   5.0
 set outline(ring_offset)    8.0
 
 # SRAM plan, in um from the core's lower-left corner.

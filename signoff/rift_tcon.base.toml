@@ -198,9 +198,10 @@ built     = "build/views/*.lib"
 
 # A bond pad reaches the core ring only through its pad cell's own metal,
 # which the database does not hold as wires. Each rail is therefore fed on
-# the core ring opposite each of its four pads, west, east, north and south.
+# the core ring opposite each of its four pads, west, east, north and south,
+# on the centre line of its ring (flow/outline.tcl).
 [power]
-sources.VDD = [["TopMetal1",  363.12, 1695.00], ["TopMetal1", 2660.88, 1865.00],
-               ["TopMetal2", 2561.00, 2660.88], ["TopMetal2", 1112.00,  363.12]]
+sources.VDD = [["TopMetal1",  362.12, 1695.00], ["TopMetal1", 2661.88, 1865.00],
+               ["TopMetal2", 2561.00, 2661.88], ["TopMetal2", 1112.00,  362.12]]
 sources.VSS = [["TopMetal1",  379.12, 1802.00], ["TopMetal1", 2644.88, 1777.00],
                ["TopMetal2",  463.00, 2644.88], ["TopMetal2", 1294.00,  379.12]]
