@@ -780,6 +780,8 @@ derives (rift-tcon pad interface budgets, section 4). The group is left out
 of the pixel tree's balancing, so that no shared delay stands between the
 branch points and the registers. It is balanced with delay cells of its own
 on global routes, and the forwarding path is centred in the data window
-there and once more on the extracted routes. The line-above SRAM clocks
+there and once more on the extracted routes. While the group is wider than
+150 ps on the routed and extracted database, the ECO stage balances it
+again and routes its new delay cells. The line-above SRAM clocks
 arrive at least 0.3 ns early to widen their read path. Every register bank
 with a common enable of eight or more flops is clocked through ``clk_gate``.

@@ -9,10 +9,12 @@
 # their slew limit. This stage extracts the routed database again, buffers
 # slow SRAM inputs, clocks far lockup latches from their launching flop's
 # net (see below), repairs hold (and setup, if any path misses) with a
-# margin, and routes only the nets that it changed. Its rounds stop when
-# every scene meets setup, and hold by 0.02 ns, on the extracted routes, no
-# SRAM input is over 90% of its slew limit and no lockup latch is left to
-# move, or after three.
+# margin, brings the panel registers back into their skew group, and
+# routes only the nets that it changed. Its rounds stop when every scene
+# meets setup, and hold by 0.02 ns, on the extracted routes, no SRAM input
+# is over 90% of its slew limit, the panel registers' clock arrivals lie
+# within 150 ps (rift-tcon design review, R3) and no lockup latch is left
+# to move, or after three.
 
 source $::env(FLOW_SRC)/common.tcl
 
@@ -28,6 +30,7 @@ in_modes { set_false_path -to [get_ports {pnl_data[*] pnl_hs pnl_vs pnl_de}] }
 source $::env(FLOW_SRC)/clock_tools.tcl
 source $::env(FLOW_SRC)/route_tools.tcl
 set_route_layers
+set delay_prefix eco_panel_delay
 
 # Extraction runs in a session of its own on the database as written (see
 # the post-route stage: DRT-1010 otherwise).
@@ -88,12 +91,34 @@ proc slow_sram_inputs {} {
     return $groups
 }
 
+# The spread of the panel registers' clock arrivals at the slow corner,
+# on the extracted routes. The post-route stage balances the group on
+# estimates for its new nets and then routes them, which can leave it
+# wider than the design review's 150 ps.
+set panel_limit 0.150
+proc panel_spread {} {
+    global panel_registers
+    functional_clocks
+    set arrivals [lmap register $panel_registers {arrival [$register getName]/CLK rise}]
+    test_clocks
+    return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+# Balancing reads the placement estimate for its new nets and the
+# extracted routes for the rest.
+proc eco_refresh {} {
+    global flow_dir round
+    estimate_parasitics -placement
+    read_extracted $flow_dir/11_eco_[expr {$round - 1}].spef
+}
+
 extract_written 11_eco_0
 report_corners 11_eco_start
 lassign [worst_slacks] setup hold
 set slow_srams [slow_sram_inputs]
-puts [format "eco: start, worst setup %.3f ns, worst hold %.3f ns, %d SRAM input groups over %.3f ns" \
-    $setup $hold [dict size $slow_srams] $sram_limit]
+set spread [panel_spread]
+puts [format "eco: start, worst setup %.3f ns, worst hold %.3f ns, %d SRAM input groups over %.3f ns, panel spread %.3f ns" \
+    $setup $hold [dict size $slow_srams] $sram_limit $spread]
 
 # Endpoint pins under a hold margin in any scene, with their worst slack.
 proc hold_endpoints {margin} {
@@ -234,7 +259,8 @@ set hold_delay_count 0
 # the fast corner came out at +0.004 ns (a stream buffer SRAM address pin)
 # after the round's repair, against +0.055 ns without the move.
 set hold_floor 0.02
-while {($setup < 0 || $hold < $hold_floor || [dict size $slow_srams] || [llength $lockup_moves]) && $round < 3} {
+while {($setup < 0 || $hold < $hold_floor || [dict size $slow_srams] || [llength $lockup_moves]
+        || $spread > $panel_limit) && $round < 3} {
     incr round
     set before_insts [dict create]
     foreach inst [$block getInsts] {
@@ -268,6 +294,12 @@ while {($setup < 0 || $hold < $hold_floor || [dict size $slow_srams] || [llength
         insert_buffer -net [lindex $key 0] -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
             -buffer_name eco_sram_input_$sram_buffers -net_name eco_sram_input_net_$sram_buffers
         incr sram_buffers
+    }
+
+    # The panel registers first, so that hold repair sees their new clock
+    # arrivals.
+    if {$spread > $panel_limit} {
+        balance_panel "eco: round $round" eco_refresh
     }
 
     keep_balanced 1
@@ -347,8 +379,9 @@ while {($setup < 0 || $hold < $hold_floor || [dict size $slow_srams] || [llength
     extract_written 11_eco_$round
     lassign [worst_slacks] setup hold
     set slow_srams [slow_sram_inputs]
-    puts [format "eco: round %d, %d SRAM input buffers in all, worst setup %.3f ns, worst hold %.3f ns, %d SRAM input groups over %.3f ns" \
-        $round $sram_buffers $setup $hold [dict size $slow_srams] $sram_limit]
+    set spread [panel_spread]
+    puts [format "eco: round %d, %d SRAM input buffers in all, worst setup %.3f ns, worst hold %.3f ns, %d SRAM input groups over %.3f ns, panel spread %.3f ns" \
+        $round $sram_buffers $setup $hold [dict size $slow_srams] $sram_limit $spread]
 }
 
 write_db $flow_dir/final.odb
