@@ -124,6 +124,9 @@ $(FLOW_DIR)/final.odb: $(STAMP_DIR)/11_eco.sum $(FLOW_DIR)/11_post_route.odb
 	$(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/11_eco.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/11_eco.log; exit 1)
 	@grep "^eco: \|^11_eco: " $(FLOW_DIR)/logs/11_eco.log
 
+# The ECO stage writes the DEF beside the database. A rule without a recipe
+# does not make make read the DEF's date again once the database is remade,
+# so whatever reads the DEF depends on the database as well.
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
 
 # ----------------------------------------------------------------------------
@@ -156,10 +159,10 @@ define gds_steps
 	$(PYTHON_EXE) flow/gds_sum.py $(1)/final.gds
 endef
 
-$(FLOW_DIR)/final.gds: $(STAMP_DIR)/12_gds.sum $(FLOW_DIR)/final.def
+$(FLOW_DIR)/final.gds: $(STAMP_DIR)/12_gds.sum $(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb
 	$(call gds_steps,$(FLOW_DIR))
 
-$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/layout_image.py
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $(FLOW_DIR)/final.def $@
 
 # Pictures drawn from the final GDS: the whole die, and the lowest SRAM pair
@@ -217,7 +220,7 @@ $(ECO_DIR)/final.odb: $(STAMP_DIR)/eco_metal.sum $(ECO_DIR)/eco_cone_mapped.v $(
 
 $(ECO_DIR)/final.def: $(ECO_DIR)/final.odb
 
-$(ECO_DIR)/final.gds: $(STAMP_DIR)/12_gds.sum $(ECO_DIR)/final.def
+$(ECO_DIR)/final.gds: $(STAMP_DIR)/12_gds.sum $(ECO_DIR)/final.def $(ECO_DIR)/final.odb
 	$(call gds_steps,$(ECO_DIR))
 
 eco-trial-gds: $(ECO_DIR)/final.gds
