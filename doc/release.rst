@@ -6,10 +6,117 @@
  rift-tcon release notes
 =========================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Release
+-----------
+
+Release 1.3 of rift-tcon is the layout of commit 0430853 (run record
+"Release 1.3 build"): the RTL of release 1.2, the core ring's lines 5 um
+apart, and the ECO stage that balances the panel skew group. ``make
+signoff`` at that commit, over a build folder of the same working copy in
+which every stage from the floorplan on ran again as its inputs changed,
+passed every check of the project, and its sign-off run passed 29 checks
+and failed only ``rebuilt``, on the Liberty views of release 1.2 still in
+the tree. With this build's views committed (commit a4c09b7), the release
+run on the same build gave SIGNOFF PASS with 31 checks, the lock and the record (16 of
+16 items against ``runs/signoff.csv``) among them.
+
+Release 1.3 keeps the frozen outline (2237.76 um core, 3024.0 um die), the
+pad map, the bond list and the interface shares of release 1.2, and
+supersedes it.
+
+1.2 Changes against release 1.2
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Change
+     - Effect
+   * - Core ring (``flow/outline.tcl``)
+     - VDD and VSS, 12 um wide, stand 5 um apart (4 um before), the space
+       that the kit's rule TM2.bR asks beside a TopMetal2 line wider than
+       5 um over a run of more than 50 um. Release 1.2 broke the rule in
+       the gap between the rings along the south and north sides, two
+       markers at (1512.00, 371.12) and (1512.00, 2652.88). The VDD ring
+       lies 1 um further out; sign-off's IR feed points
+       (``signoff/rift_tcon.base.toml``) are on its new centre line.
+   * - TM2.bR check (``flow/check_tm2_wide_space.py``,
+       ``tests/tm2_wide_space/run.sh``)
+     - The rule measured on the final GDS without the shielding with
+       which the kit's deck, and so sign-off's drc check, reports nothing
+       for it; within ``make signoff``, with its test on two bad and three
+       good layouts.
+   * - ECO stage (``flow/eco.tcl``)
+     - While the panel registers' clock arrivals spread over 150 ps on the
+       extracted routes (design review R3), a round balances them again
+       with delay cells. On this build the post-route stage left 0.177 ns,
+       and one round brought it to 0.125 ns with 11 delay cells.
+   * - Bench run ``credits`` (``tb/rift_tcon_tb.sv``)
+     - After ``rst_n`` over nonzero snapshots of ``STAT_BLOCKS``,
+       ``STAT_BUSY``, ``STAT_FRAMES`` and ``STAT_DROPPED``, every counter
+       must read 0 until the next ``SNAP``. The snapshot of
+       ``STAT_DROPPED`` with its reset taken out fails the run.
+   * - Makefile
+     - The GDS and the layout picture depend on the final database, so
+       that the GDS is streamed again whenever the ECO stage runs again.
+
+1.3 Runs and figures
+--------------------
+
+The run record "Release 1.3 build" gives each run. From sign-off in
+``make signoff`` at commit 0430853 (slacks in ns, mode ``func`` unless
+named):
+
+=============================== =========================================
+Figure                          Value
+=============================== =========================================
+Setup, slow / typical / fast    +0.229 / +0.297 / +0.231
+Setup, shift                    +9.356 or more
+Hold, slow / typical / fast     +0.121 / +0.099 / +0.058 (shift the same)
+Clock slew, port skew           74.1 ps, 0.538 ns
+Cells placed, cell area         50,862, 1.139 mm2 (2,618 spares)
+Router violations, DRC, LVS     0, 0, 26 of 26 items
+Static IR drop                  0.50% (5.99 mV)
+Power on the workload           123.9 mW, 64.4 mW of it in the pads
+Panel skew, slow                lag 0.844, lead 0.805 (limit 1.0)
+Panel skew, fast                lag 0.644, lead 0.310
+Panel skew group (ECO stage)    0.125 (limit 0.150)
+Credit output margin, slow      +0.072 (shares of commit bc301c5)
+=============================== =========================================
+
+The GDS's content sum (``flow/gds_sum.py``) is
+310058513c8cc00fe473ee4552ed5077960ceae21b990561f0725e1af3ffaf47. The
+kit's antenna deck gave no marker and its stricter copy 28 (section 1.4).
+The kit's whole deck with the extra rules and the trial metal-only change
+were not run on this release; their results on release 1.2 are in section
+2.3.
+
+1.4 Open items
+--------------
+
+The project's list of sign-off items is empty. Missed, outside sign-off:
+the stricter copy of the kit's antenna deck (``make antenna-deck-strict``)
+gives 28 markers at three gate sites, two inputs inside the footprint of
+the SRAM ``u_core.u_line_slots.g_slot[2].g_colour[1]`` at (2388.8, 2359)
+and (2530.3, 2359) with a cumulative ratio of about 205 up to Metal3, and
+an input of the multiplexer ``_42859_`` at (1620.4, 825.9) with about 201
+up to Metal4, against 200; each is reported once for every metal level
+from the one where it passes 200. The kit's deck and sign-off's antenna
+check pass there, and no repair was made. Noted and not open: the
+items of section 2.5, which stand for this release too; sign-off's verdict
+does not cover TM2.bR, for which the project's own check stands in; and a
+lost reset of the snapshots of ``STAT_ERRORS``, ``STAT_SHORT``,
+``STAT_LONG``, ``STAT_LATE`` and ``STAT_UNDERRUN`` is not caught by the
+bench (rift-tcon verification plan, section 4).
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 of rift-tcon is the layout of commit 5922883's RTL and flow
@@ -31,7 +138,7 @@ outline (2237.76 um core, 3024.0 um die), the pad map and the bond list of
 the earlier releases, and adds the 13th SRAM inside the outline (rift-tcon
 design review, L2).
 
-1.2 Changes against release 1.1
+2.2 Changes against release 1.1
 -------------------------------
 
 The following table gives the changes.
@@ -76,7 +183,7 @@ The following table gives the changes.
        0.38, route 0.20 ns), panel insertion 3.10 and 1.42 ns, ring input
        hold insertion 2.50 and 1.05 ns with route floors 0.40 and 0.15 ns.
 
-1.3 Runs
+2.3 Runs
 --------
 
 .. list-table::
@@ -121,7 +228,7 @@ The following table gives the changes.
        (the same figures in ``runs/signoff.csv``), the kit's antenna deck
        with no marker, and every own check, the interface shares included.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 From sign-off in the ``make signoff`` runs of builds A and B, which agree
@@ -159,7 +266,7 @@ rift_tcon.fast_1p32V_m40C.spef  54,888,951   b4939a1c50ca6427bb51c8abcfa338606c5
 The GDS's content sum (``flow/gds_sum.py``) is
 56a164365275dc2b4d80709f63269e680d90f99fd4c6b1884d95c1a5eab41c94.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The project's list of sign-off items is empty. Noted and not open:
@@ -174,10 +281,10 @@ The project's list of sign-off items is empty. Noted and not open:
   this release and are not shown to be equivalent (rift-tcon verification
   plan, section 4).
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 of rift-tcon is the layout that ``make signoff``, with no
@@ -189,10 +296,10 @@ check failed on two clock insertion shares at the slow corner, so release
 (2237.76 um core, 3024.0 um die), pad map, bond list and budget shares.
 Commits after 7288e9f add the ECO stage and its trial, a header on the
 spare list, run records and documents, and commits 8495885, d252958 and
-f3ccfa7 change the clock and route stages (section 2.2); release 1.2
-(section 1) is built with them.
+f3ccfa7 change the clock and route stages (section 3.2); release 1.2
+(section 2) is built with them.
 
-2.2 Changes against release 1.0
+3.2 Changes against release 1.0
 -------------------------------
 
 The following table gives the changes.
@@ -217,7 +324,7 @@ The following table gives the changes.
    * - Metal-only ECO stage (``make eco-trial``)
      - Cones of changed pins mapped onto spares, only changed nets routed,
        GDS streamed and sign-off's ``frozen``, ``equiv`` and ``rtl`` run
-       (section 2.5).
+       (section 3.5).
    * - Thread count
      - Every stage runs at 8 threads, fixed in the Makefile, as release 1.0
        was built, so ``make signoff`` with no arguments is the release
@@ -242,11 +349,11 @@ The following table gives the changes.
      - The spare flops stay off the trees while the tree builder runs and
        are then hung on their domain's tree through an ``sg13g2_buf_2``
        each, balanced with the registers; a group of spare flops sets no
-       clock target. In the first build of release 1.1 (section 2.6) the
+       clock target. In the first build of release 1.1 (section 3.6) the
        spare flops made the ``pix_clk`` and ``hl_clk`` trees later and two
-       clock insertion shares were missed in the build of section 2.3
+       clock insertion shares were missed in the build of section 3.3
        (run record "Spare flops and the clock trees"). Not yet in a
-       release build (section 2.6).
+       release build (section 3.6).
    * - Route stage
      - Logs the layer table of a failing incremental route (run record
        "Incremental global route (GRT-0116)"). The antenna repair before
@@ -258,7 +365,7 @@ The following table gives the changes.
      - A changed net that breaks the antenna rule takes the inputs of a
        free spare NAND2 (run record "Trial metal-only change").
 
-2.3 Runs
+3.3 Runs
 --------
 
 All runs are on one build folder of a clean clone of commit 7288e9f.
@@ -289,7 +396,7 @@ All runs are on one build folder of a clean clone of commit 7288e9f.
        1,128 bond pad markers noted), in 3,854 s; on the development
        build's GDS (top cell 8 shapes apart) the same in 3,334 s
 
-2.4 Figures
+3.4 Figures
 -----------
 
 From sign-off in the ``make signoff`` run (slacks in ns, mode ``func``
@@ -330,7 +437,7 @@ the GDS and the SPEF views carry no dates, a rebuild of commit 7288e9f is
 expected to give these bytes; the typical corner's SPEF equals the nominal
 one, because the typical corner uses the nominal capacitance.
 
-2.5 Trial metal-only change
+3.5 Trial metal-only change
 ---------------------------
 
 ``make eco-trial`` made ``STAT_UNDERRUN`` saturate on the release 1.1
@@ -340,22 +447,22 @@ placement, clock tree, ports, pins, pin order and outline kept), ``equiv``
 and ``rtl`` passed. One rerouted net broke the antenna rule (ratio 264 on
 Metal3 against 200). With the stage's antenna repair on spare NAND2 inputs
 (commit 83ba71c) the same trial repaired it on one spare NAND2 in one round
-and passed, with exit status 0; on the development build of section 2.6 it
+and passed, with exit status 0; on the development build of section 3.6 it
 passed with no repair needed (run records "Trial metal-only change" and
 "Development build with the spare flops off the trees").
 
-2.6 Open items at release 1.1
+3.6 Open items at release 1.1
 -----------------------------
 
-Release 1.2 (section 1) closes the first and the third item; section 1.5
+Release 1.2 (section 2) closes the first and the third item; section 2.5
 gives what stands.
 
 
-- The two interface shares of section 2.3 (``signoff/pending``). The
+- The two interface shares of section 3.3 (``signoff/pending``). The
   spare flops, as sinks of the tree builder, made the ``pix_clk`` and
   ``hl_clk`` trees later. A development build with the spare flops off the
   trees (commit d252958: stages 1 to 9 copied from the build of section
-  1.3, the rest by ``make signoff``) met both shares (link_credit 1.581 ns,
+  3.3, the rest by ``make signoff``) met both shares (link_credit 1.581 ns,
   panel 2.906 ns; credit output margin +0.051 ns, fast-corner hold
   +0.047 ns) and every own check. Sign-off failed there on the fanout of
   one ``core_clk`` net (9 loads, at every corner and mode) and on the
@@ -371,10 +478,10 @@ gives what stands.
 - 60 of 68 synchronizers survive the bench's reset probe and are not shown
   to be equivalent (rift-tcon verification plan, section 4).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of rift-tcon is the layout that ``make signoff`` built from a
@@ -382,7 +489,7 @@ clean checkout of commit f0ea62d, with an empty build folder, in one pass
 (run record "One-pass sign-off of release 1.0"). Sign-off's verdict on it
 is SIGNOFF PASS, every check of the project passed in the same pass, and
 the release run on the same build gave SIGNOFF PASS under the release bars. The project's list
-of sign-off items is empty (section 3.5). Commits after f0ea62d change only
+of sign-off items is empty (section 4.5). Commits after f0ea62d change only
 run records and documents.
 
 The earlier release build of commit 0759499 (run record "Release 1.0
@@ -390,7 +497,7 @@ build") was resumed from copied stages, and its interface share check
 passed only by hand; its flow, constraints and RTL are those of commit
 f0ea62d, and it gave the same figures and the same netlist.
 
-3.2 Runs
+4.2 Runs
 --------
 
 All runs are on one build folder of a clean clone of commit f0ea62d, built
@@ -418,10 +525,10 @@ at 8 threads.
        items within 2% of the committed figures); lock, frozen, levels and
        faults not applicable; DRC 1165 s, LVS 1030 s
 
-3.3 Figures
+4.3 Figures
 -----------
 
-From sign-off in the ``make signoff`` run of section 3.2 (slacks in ns, mode
+From sign-off in the ``make signoff`` run of section 4.2 (slacks in ns, mode
 ``func`` unless named):
 
 =============================== =========================================
@@ -440,7 +547,7 @@ Panel skew, slow                lag 0.840, lead 0.797 (limit 1.0)
 Panel skew, fast                lag 0.624, lead 0.302
 =============================== =========================================
 
-3.4 Hand-off views
+4.4 Hand-off views
 ------------------
 
 ``make views`` builds every view from the routed database and reads each
@@ -451,7 +558,7 @@ committed under ``views/`` with their generator named at the top, and
 sign-off's ``rebuilt`` check holds them equal to the built ones. The
 large views are built, and the following table gives their sizes and
 SHA-256 checksums, as ``make signoff`` printed them on the build of
-section 3.2.
+section 4.2.
 
 =============================== ============ ==================================================================
 View                            Bytes        SHA-256
@@ -476,11 +583,11 @@ shapes and instances in a fixed order and leaves out dates) is
 47efc6bbef48e80905067f7fdeb4fc2108e41d59e28d49671788d9f616c6a9db, the
 same for both release builds.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The project's list of sign-off items is empty, and every check of the
-project passed in the ``make signoff`` of section 3.2.
+project passed in the ``make signoff`` of section 4.2.
 
 Noted and not open: the kit's extra DRC rules are not run (main rules and
 density are). The bench catches a lost reset on the second flop of the
@@ -491,7 +598,7 @@ section 4). The route stage's incremental global route ends congested
 (GRT-0116) and the stage routes again in full; the cause was not looked
 into.
 
-3.6 Rebuilding release 1.0
+4.6 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 is rebuilt from its own commit, whose Makefile defaults to 4

@@ -10,7 +10,7 @@
 =========
 
 Release 1.1 adds spare cells and the changes listed in the release notes
-(rift-tcon release notes, section 1.2). This run is ``make signoff``, with
+(rift-tcon release notes, section 3.2). This run is ``make signoff``, with
 no arguments, from a clean clone of commit 7288e9f with ``build`` a link to
 an empty folder: every flow stage at 8 threads, the views, the whole
 ``signoff run`` with ``--record``, the kit's antenna deck and the project's

@@ -35,6 +35,7 @@ stream_buffer     detail pl.  cae8efe      +0.226    n/a      n/a      n/a      
 dev_build_stream  ECO         cae8efe      +0.224    n/a      +0.055   n/a       0 (router) 33,143 after synthesis
 layout_stream     sign-off    e7ab498      +0.252    0.000    +0.066   0         0          50,155 / 1.129 mm2 cells
 release_1_2       sign-off    5922883      +0.246    0.000    +0.029   0         0          50,818 / 1.139 mm2 cells
+release_1_3       sign-off    0430853      +0.229    0.000    +0.058   0         0          50,862 / 1.139 mm2 cells
 ================= =========== ============ ========= ======== ======== ========= ========== =======================
 
 The hold figure of eco_attempt was read before rerouting, and that run left
@@ -109,3 +110,12 @@ stopped and ran again in ``make signoff`` at 9e383f3 over the same build,
 with sign-off's figures: setup at the slow corner (the credit output), hold
 at the fast corner. Sign-off passed; the interface shares were re-derived
 from it in bc301c5.
+
+The run release_1_3 is the layout of release 1.3 (run record "Release 1.3
+build"): ``make signoff`` at commit 0430853 over a build folder in which
+every stage from the floorplan on ran again, with the core ring's lines
+5 um apart and the panel skew group balanced in the ECO stage, with
+sign-off's figures: setup at the slow corner (a core path), hold at the
+fast corner. Sign-off failed only ``rebuilt`` on the views of release 1.2,
+which the next commit replaced; its DRC count is sign-off's, and the
+project's TM2.bR check found no marker.
