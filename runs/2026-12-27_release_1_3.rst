@@ -61,7 +61,7 @@ stage ran again once its inputs changed, as the content stamps decide.
 - Release run. ``signoff run signoff/rift_tcon.toml --release -j 8 --out
   build/signoff/release`` on the same build at commit a4c09b7 (section 5).
 - Clean clone. ``make signoff`` from a clean clone of commit 0430853 with
-  an empty build folder, at a lower scheduling priority, started at 12:49.
+  an empty build folder, at a lower scheduling priority, started at 12:43.
   It was in its post-route stage when these results were committed, so no
   figure of it is recorded here.
 
