@@ -91,9 +91,13 @@ Credit output margin, slow      +0.072 (shares of commit bc301c5)
 The GDS's content sum (``flow/gds_sum.py``) is
 310058513c8cc00fe473ee4552ed5077960ceae21b990561f0725e1af3ffaf47. The
 kit's antenna deck gave no marker and its stricter copy 28 (section 1.4).
-The kit's whole deck with the extra rules and the trial metal-only change
-were not run on this release; their results on release 1.2 are in section
-2.3.
+``make signoff`` from a clean clone of commit 0430853 with an empty build
+folder wrote the same bytes in the GDS, the netlist, the nominal SPEF and
+every committed view. ``make eco-trial`` on this build took 15 spare gates
+and no spare flop, rerouted 121 nets with 0 router and 0 antenna
+violations, and sign-off's ``frozen`` (10 of 10 items), ``equiv`` and
+``rtl`` (6 of 6 each) passed. The kit's whole deck with the extra rules was
+not run on this release; its result on release 1.2 is in section 2.3.
 
 1.4 Open items
 --------------

@@ -62,8 +62,13 @@ stage ran again once its inputs changed, as the content stamps decide.
   build/signoff/release`` on the same build at commit a4c09b7 (section 5).
 - Clean clone. ``make signoff`` from a clean clone of commit 0430853 with
   an empty build folder, at a lower scheduling priority, started at 12:43.
-  It was in its post-route stage when these results were committed, so no
-  figure of it is recorded here.
+  Its flow stages and views ended by 14:56 with the same bytes as this
+  build in the GDS (SHA-256 65cb545d...caef0be, content sum 31005851...),
+  the netlist (c83b4789...), the nominal SPEF (70bcd26d...) and every
+  committed view; its flow printed the same ECO figures (section 3). Its
+  sign-off run was still going when these results were committed, so its
+  verdict is not recorded here.
+- ``make eco-trial`` on this build, from 14:28 to 14:52 (section 7).
 
 3 Flow
 ======
@@ -204,6 +209,15 @@ Release 1.2 gave no marker in this deck. The kit's deck and sign-off's
 antenna check pass on this GDS. This is a miss of the stricter deck, and no
 repair was made.
 
-The kit's whole DRC deck with the extra rules (``make full-drc``) and the
-trial metal-only change (``make eco-trial``) were not run on this build;
-their results in the release notes are those of release 1.2.
+``make eco-trial`` on this build's routed database made ``STAT_UNDERRUN``
+saturate: 1 changed pin, 39 cells in its cone, 15 spare gates and no spare
+flop taken, no spare NAND2 needed on an antenna net, 121 nets rerouted with
+0 router and 0 antenna violations (detailed route 668 s). On the stage's
+own parasitics slack in mode ``func`` moved from +0.229 to +0.232 ns
+(setup, slow) and stayed at +0.121 ns (hold, slow) and +0.058 ns (hold,
+fast). Sign-off's ``frozen`` (10 of 10 items), ``equiv`` (6 of 6) and
+``rtl`` (6 of 6) passed, and the target ended with exit status 0.
+
+The kit's whole DRC deck with the extra rules (``make full-drc``) was not
+run on this build; its result in the release notes is that of release
+1.2.

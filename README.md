@@ -37,7 +37,10 @@ of the project; its sign-off run passed 29 checks and failed only
 this build's views committed (commit a4c09b7), the release run
 (`signoff run signoff/rift_tcon.toml --release`) on the same build gave
 **SIGNOFF PASS** with 31 checks, the lock and the sign-off record
-(16 of 16 items) among them.
+(16 of 16 items) among them. `make signoff` from a clean clone of commit
+0430853 with an empty build folder wrote the same bytes in the GDS, the
+netlist, the nominal SPEF and every committed view; its sign-off run was
+still going when this was written.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -67,7 +70,7 @@ this build's views committed (commit a4c09b7), the release run
 | Bond list | 95 pads on LQFP-100, no crossing | pass, pins 22 to 26 open | `flow/check_bond_list.py` |
 | Scan chains | 2, balanced within 10% | 4,444 and 4,444 flops (154 spare flops among them), shift simulation passes | `tests/scan_shift/run.sh` |
 | Control outputs after reset | never unknown | none unknown (pass) | `tests/four_state/run.sh` |
-| Spare cells | metal-only change of about 30 gates and 2 flops | 154 clusters, 2,618 cells, every one in place, tied and supplied; the trial change (run on release 1.2, not on this build) took 15 spares, 0 router and antenna violations, and sign-off's frozen, equiv and rtl passed | spare check in `make views`; `make eco-trial` |
+| Spare cells | metal-only change of about 30 gates and 2 flops | 154 clusters, 2,618 cells, every one in place, tied and supplied; the trial change took 15 spares, rerouted 121 nets with 0 router and antenna violations, and sign-off's frozen, equiv and rtl passed | spare check in `make views`; `make eco-trial` |
 | Equivalence, RTL match, gate simulation | pass | pass | sign-off equiv, rtl, gatesim |
 | LVS | no mismatch | pass, 26 of 26 items | sign-off lvs |
 | DRC | no marker | 0 (main rules and density, the 1,128 bond pad markers noted); whole deck with extra rules: 0 counted on release 1.2, not run on this build | sign-off drc; `make full-drc` |
@@ -157,8 +160,7 @@ both modes, and the layout of release 1.3 with every check of the project
 passing and the release run's SIGNOFF PASS. `signoff/pending` is empty and has been
 removed. The trial metal-only change (`eco/trial/` with
 `flow/eco_metal.tcl`, outside `make signoff` and CI) runs on the routed
-database of the current commit's layout; it passed on release 1.2 and was
-not run on release 1.3.
+database of the current commit's layout and passed on release 1.3.
 
 Open: nothing on the project's list of sign-off items. Missed, outside
 sign-off: the stricter copy of the kit's antenna deck (`make
