@@ -114,8 +114,9 @@ check pass there, and no repair was made. Noted and not open: the
 items of section 2.5, which stand for this release too; sign-off's verdict
 does not cover TM2.bR, for which the project's own check stands in; and a
 lost reset of the snapshots of ``STAT_ERRORS``, ``STAT_SHORT``,
-``STAT_LONG``, ``STAT_LATE`` and ``STAT_UNDERRUN`` is not caught by the
-bench (rift-tcon verification plan, section 4).
+``STAT_LONG``, ``STAT_LATE`` and ``STAT_UNDERRUN``, or of a bit of the
+other four snapshots that is 0 at the ``rst_n``, is not caught by the bench
+(rift-tcon verification plan, section 4).
 
 2 Release 1.2
 =============

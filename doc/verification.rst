@@ -339,8 +339,10 @@ of the ``STAT_DROPPED`` snapshot taken out of ``hl_rx`` (its line
 items), reading 0x002e from ``STAT_DROPPED`` after ``rst_n``. The snapshots
 of ``STAT_ERRORS``, ``STAT_SHORT``, ``STAT_LONG``, ``STAT_LATE`` and
 ``STAT_UNDERRUN`` are 0 at that ``rst_n``, and no run reads them after an
-``rst_n`` that found them nonzero, so a lost reset there is not caught; this
-is known from reading the bench, not from a run.
+``rst_n`` that found them nonzero, so a lost reset there is not caught; nor
+is a lost reset of a bit of the other four that is 0 at that ``rst_n``,
+such as a high bit of ``STAT_BLOCKS`` or ``STAT_BUSY``. This is known from
+reading the bench, not from a run.
 
 5 Checks outside the bench
 ==========================

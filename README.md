@@ -186,8 +186,10 @@ Noted:
   from the deck.
 - The bench reads the status counters after `rst_n` with nonzero
   snapshots of `STAT_BLOCKS`, `STAT_BUSY`, `STAT_FRAMES` and
-  `STAT_DROPPED` only; a lost reset of the other seven snapshot registers
-  is not caught (known from reading the bench).
+  `STAT_DROPPED` only; a lost reset of the snapshots of `STAT_ERRORS`,
+  `STAT_SHORT`, `STAT_LONG`, `STAT_LATE` and `STAT_UNDERRUN`, or of a bit
+  of the other four that is 0 at that `rst_n`, is not caught (known from
+  reading the bench).
 - The requirements plan 12 SRAMs; the stream buffer is a 13th, inside the
   frozen outline (rift-tcon design review, L2).
 - The bench's stuffed rows catch a stream buffer of about 2100 words or
