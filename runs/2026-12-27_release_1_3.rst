@@ -51,9 +51,9 @@ stage ran again once its inputs changed, as the content stamps decide.
   not stream the GDS again, since make had not read the DEF's new date;
   it was stopped while writing the views. Commit 0430853 makes the GDS and
   the layout picture depend on the database.
-- ``make signoff`` at commit 0430853, started at 12:41: the GDS and the
+- ``make signoff`` at commit 0430853, started at 12:40: the GDS and the
   pictures from the new database, the views, the whole sign-off run with
-  ``--record``, the SPEF views and the own checks. It ended at 13:42 with
+  ``--record``, the SPEF views and the own checks. It ended at 13:41 with
   exit status 2: sign-off failed ``rebuilt`` alone (its first check, which
   read the Liberty views of release 1.2 in the tree), and every own check
   passed (sections 4 and 6). The new views, pictures and record were then
