@@ -93,7 +93,9 @@ The GDS's content sum (``flow/gds_sum.py``) is
 kit's antenna deck gave no marker and its stricter copy 28 (section 1.4).
 ``make signoff`` from a clean clone of commit 0430853 with an empty build
 folder wrote the same bytes in the GDS, the netlist, the nominal SPEF and
-every committed view. ``make eco-trial`` on this build took 15 spare gates
+every committed view and the same sign-off record; every own check passed
+there, and sign-off failed only ``rebuilt`` on the views of release 1.2 in
+that commit. ``make eco-trial`` on this build took 15 spare gates
 and no spare flop, rerouted 121 nets with 0 router and 0 antenna
 violations, and sign-off's ``frozen`` (10 of 10 items), ``equiv`` and
 ``rtl`` (6 of 6 each) passed. The kit's whole deck with the extra rules was

@@ -65,9 +65,11 @@ stage ran again once its inputs changed, as the content stamps decide.
   Its flow stages and views ended by 14:56 with the same bytes as this
   build in the GDS (SHA-256 65cb545d...caef0be, content sum 31005851...),
   the netlist (c83b4789...), the nominal SPEF (70bcd26d...) and every
-  committed view; its flow printed the same ECO figures (section 3). Its
-  sign-off run was still going when these results were committed, so its
-  verdict is not recorded here.
+  committed view; its flow printed the same ECO figures (section 3). It
+  ended at 15:26 with exit status 2, as at 0430853 it must: sign-off passed
+  28 checks (lock not applicable in a clone) and failed only ``rebuilt``,
+  on the Liberty views of release 1.2 in that commit; every own check
+  passed, and its ``runs/signoff.csv`` equals the committed one.
 - ``make eco-trial`` on this build, from 14:28 to 14:52 (section 7).
 
 3 Flow

@@ -39,8 +39,9 @@ this build's views committed (commit a4c09b7), the release run
 **SIGNOFF PASS** with 31 checks, the lock and the sign-off record
 (16 of 16 items) among them. `make signoff` from a clean clone of commit
 0430853 with an empty build folder wrote the same bytes in the GDS, the
-netlist, the nominal SPEF and every committed view; its sign-off run was
-still going when this was written.
+netlist, the nominal SPEF and every committed view, and the same sign-off
+record, with every own check passing and sign-off failing only `rebuilt`
+on the views of release 1.2 in that commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
