@@ -17,7 +17,7 @@ Release 1.3 of rift-tcon is the layout of commit 0430853 (run record
 apart, and the ECO stage that balances the panel skew group. ``make
 signoff`` at that commit, over a build folder of the same working copy in
 which every stage from the floorplan on ran again as its inputs changed,
-passed every check of the project, and its sign-off run passed 29 checks
+passed every own check that it runs, and its sign-off run passed 29 checks
 and failed only ``rebuilt``, on the Liberty views of release 1.2 still in
 the tree. With this build's views committed (commit a4c09b7), the release
 run on the same build gave SIGNOFF PASS with 31 checks, the lock and the record (16 of

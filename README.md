@@ -31,8 +31,8 @@ counter check, the core ring's VDD and VSS lines 5 um apart, and the ECO
 stage that balances the panel skew group. `make signoff` at that commit,
 over a build folder of the same working copy whose synthesis and scan
 stages came from commit 01603e9 (the same RTL and synthesis scripts) and
-whose later stages ran again as their inputs changed, passed every check
-of the project; its sign-off run passed 29 checks and failed only
+whose later stages ran again as their inputs changed, passed every own
+check that it runs; its sign-off run passed 29 checks and failed only
 `rebuilt`, on the Liberty views of release 1.2 still in the tree. With
 this build's views committed (commit a4c09b7), the release run
 (`signoff run signoff/rift_tcon.toml --release`) on the same build gave
@@ -157,8 +157,9 @@ release notes, section 1.2), with the RTL of release 1.2:
 Closed: the specification and interface (with the review of the changed
 architecture, rift-tcon design review, L1 to L5), the pad map and bond
 list, the reference model and its cases, the rate model, the constraints of
-both modes, and the layout of release 1.3 with every check of the project
-passing and the release run's SIGNOFF PASS. `signoff/pending` is empty and has been
+both modes, and the layout of release 1.3 with every check that `make
+signoff` runs passing and the release run's SIGNOFF PASS (the stricter
+antenna deck, outside `make signoff`, misses; see Open). `signoff/pending` is empty and has been
 removed. The trial metal-only change (`eco/trial/` with
 `flow/eco_metal.tcl`, outside `make signoff` and CI) runs on the routed
 database of the current commit's layout and passed on release 1.3.
